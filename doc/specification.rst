@@ -1,0 +1,188 @@
+XENG specification
+==================
+
+XENG is one sub-band cross-correlator of the array's correlator ASIC.
+Each fill brings one frequency channel, 64 complex samples from each of 32 stations, and XENG correlates a programmed list of up to 256 station pairs (baselines) on it.
+Each baseline gives one complex visibility a fill, V(A, B) = sum over t of x_A(t) conj(x_B(t)), which leaves on a 64-bit AXI4-Stream to the long-term integrator.
+The block is built in IHP SG13G2 as one flat level, ``xeng``, of about 33,000 standard cells and nine kit SRAMs.
+It closes at 132 MHz (7.58 ns) and is then raised to 137.5 MHz (7.27 ns) by timing ECO rounds on the frozen database.
+
+The ports, registers and the outcome of every meeting of requests are given in the interface note (interface.rst).
+This note gives the data formats, the units and their pipeline, the sizes and margins, the clocks and resets, the floorplan and the power grid.
+
+Data formats
+------------
+
+* A sample is 8-bit real and 8-bit imaginary, two's complement, {imag, real} in 16 bits.
+* A buffer word is 32 bits and holds two consecutive samples of one station, {x(2p+1), x(2p)}, so a station's fill is 32 words.
+* Word p of station s is stored in bank (s + p) mod 8 at word address {half, s div 8, p}: one bit of buffer half, two bits of station group and five bits of time pair.
+  The skew spreads every station over all eight banks, so a list in any order draws on every bank.
+  Stations A and B share a bank on every word exactly when A = B mod 8, and such a baseline is called a same-bank baseline.
+* Ingest beat k of a fill carries time pair p = k div 8 and stations 4m to 4m+3 with m = k mod 8, one word each.
+  Its four words go to four different banks, (4m + j + p) mod 8 for j = 0 to 3, and the next beat takes the other four.
+* A list entry is 16 bits: station A in [4:0], station B in [9:5], flags in [15:10].
+* A visibility word is real sum [23:0], imaginary sum [47:24], list index [55:48], fill sequence number [63:56].
+* Each product component fits 17 bits, the sum of a sample's two components 18 bits, and 64 samples 24 bits, so the 24-bit accumulators cannot overflow (|V| is at most 64 x 2 x 128 x 128 = 2^21 in each part).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - unit
+     - clock
+     - job
+   * - ``xeng_ingest``
+     - core
+     - s_axis slave, input register at the west edge, framing checks, write address and half selection, write pipeline to the eight bank write ports, half states
+   * - ``xeng_axil``
+     - axil
+     - AXI4-Lite slave front end, passes each access to the core domain by a toggle handshake
+   * - ``xeng_regs``
+     - core
+     - control and status registers
+   * - ``xeng_list``
+     - core
+     - list SRAM behind ``xeng_sram_1p``, fetch in list order, AXI4-Lite list access in free cycles
+   * - ``xeng_slots``
+     - core
+     - fill sequencing, slot table of N baselines in flight, one word-pair generator for each lane, pairing-entry reservation
+   * - ``xeng_resolver``
+     - core
+     - split of each word pair into reads, eight bank queues, one issue per bank and cycle
+   * - ``xeng_bank`` (x8)
+     - core
+     - channel-buffer SRAM behind ``xeng_sram_2p``; port A writes, port B reads; read capture register next to the macro
+   * - ``xeng_gather``
+     - core
+     - gather input registers, tag pipeline, pairing buffer, one complete pair a cycle to each lane
+   * - ``xeng_lane`` (x4)
+     - core
+     - eight 8 x 8 multiplies, their sum, and a 24-bit real and imaginary accumulator for each slot of the lane
+   * - ``xeng_dump``
+     - core
+     - visibility selection, fill ordering, m_axis master with a skid buffer
+   * - wrappers
+     -
+     - ``xeng_sram_2p``, ``xeng_sram_1p``, ``xeng_clock_gate`` (sg13g2_slgcp_1), ``xeng_reset_sync``
+
+Normal operation
+----------------
+
+Ingest fills one half of every bank while the correlator reads the other half.
+A half becomes full when the last write of its fill has left the write pipeline, and it is released back to ingest once the last read of that fill has been captured at the bank.
+Both sides take the halves in strict alternation, starting with half 0 after a core reset.
+
+When RUN is set, a full half is waiting and every list entry of the previous fill has been handed to a slot, a new fill starts.
+It latches L from LIST_LENGTH and takes the next fill sequence number.
+Fetch then reads list entries 0 to L-1 in order and hands each to the lowest-numbered free slot.
+A slot holds stations A and B, the list index, the fill, a word-pair counter and a completion counter.
+A baseline starts at word p0 = index mod 8 and steps p modulo 32, so slots that start together use different banks.
+
+Slot s belongs to lane s mod 4, which is why N is a multiple of 4.
+Each lane has one generator, which offers one word pair a cycle, taking the lane's active slots in turn.
+An offer carries a pairing entry of its lane, reserved when the offer is made, so every pair that enters the queues already owns the entry in which its two words will meet.
+
+The resolver puts the A read of an offered pair into bank queue (A + p) mod 8 and the B read into queue (B + p) mod 8 in the same cycle, or neither.
+An autocorrelation word (A = B) needs one read, which serves both operands.
+The four offers are taken in lane order starting from a lane that rotates each cycle.
+An offer is accepted when each queue that it targets has room for its reads after the reads already accepted in that cycle, and no queue takes more than two reads in one cycle.
+Room is counted from the queue's occupancy at the start of the cycle.
+A refused offer stays and is offered again in the next cycle.
+
+Each bank queue holds Q = N entries.
+Because every queued read already owns its pairing entry, every entry is eligible, and each bank issues the oldest entry of its queue every cycle.
+The queues are therefore first-in first-out, and no read can wait for another, so the resolver cannot deadlock.
+The issue choice and the queue update complete in one cycle.
+
+Read data reaches the pairing buffer five cycles after issue, with no stall on the way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - place
+   * - E1
+     - issue register (address, tag)
+     - resolver, spine
+   * - E2
+     - SRAM address capture
+     - inside the macro
+   * - E3
+     - read capture
+     - bank channel, within about 50 um of the DOUT pins
+   * - E4
+     - gather input register
+     - top of the south band
+   * - E5
+     - pairing-buffer write
+     - pairing buffer
+
+Each read carries its lane, its entry and its role (A, B or both), so the entry knows which half holds which operand whichever read arrives first.
+A pairing entry stores both words and stays reserved until its lane takes the pair.
+Each lane takes one complete pair a cycle, taking its complete entries in turn, so a lane that owns more slots than the others slows its own generator through its entries and never loses a pair.
+
+A lane forms the two conjugate products of a word pair in one pipeline stage and adds their sum to its slot's accumulator in a single-cycle add in the next, so consecutive pairs of one slot need no bypass.
+The first pair of a baseline loads the accumulator instead of adding, so no stale sum survives a reset.
+Each slot's accumulator sits behind its own clock gate.
+
+When a slot's 32 pairs are in, the dump reads its accumulator and frees the slot.
+The dump emits all visibilities of fill f before any of fill f+1, in completion order within a fill, and raises TLAST on the last one.
+A fill with L = 0 emits nothing, releases its half as soon as it starts and still advances the fill sequence number.
+
+Throughput
+----------
+
+Peak is four word pairs a cycle, eight reads on eight banks, so 256 baselines need 2,048 cycles.
+The specification allows 2,360 cycles for a list that draws equally on every bank with at most one baseline in eight on a single bank, which leaves 13% for conflicts, same-bank pairs and pipeline fill.
+The bench figure ``fill_cycles`` is the largest number of core cycles between consecutive TLAST words while ingest keeps the next fill ready and ``m_axis_tready`` is high, and from the first fill's last ingest beat to its TLAST.
+
+The cycle mode of the reference model (``model/xeng_model.py``) follows the rules above cycle by cycle and gives ``fill_cycles`` for N, Q and the pairing entries.
+Its results at N = 8 to 24 are in runs/cycle_model.rst.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - reason
+   * - ``BASELINES_IN_FLIGHT`` (N)
+     - multiple of 4, 8 to 24
+     - slots, lane ownership; set from the trial synthesis
+   * - ``QUEUE_DEPTH`` (Q)
+     - N
+     - bank queue depth
+   * - ``PAIR_ENTRIES`` (E)
+     - entries of each lane's pairing buffer
+     - sized by the cycle model from issue rate and hold time
+   * - bank pipeline
+     - 5 cycles
+     - E1 to E5 above
+
+Area grows with N through the slot table, the queues (8Q entries) and the accumulators (48N bits).
+The pairing buffer (4E entries of 64 bits), the 32 multipliers and the bank pipelines are fixed.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` and ``axil_clk`` come from one source, ``axil_clk`` being ``core_clk`` divided by two outside the block with aligned rising edges.
+Both are created on their ports, and paths between them are timed as ordinary single-cycle paths.
+The ``axil_clk`` tree is balanced to the ``core_clk`` tree at the crossing registers.
+
+All control and status registers live in the core domain.
+The AXI4-Lite front end passes each access across with a toggle handshake.
+The handshake flops on both sides, and all logic that drives the list SRAM, are cleared at clock edges by synchronized copies of both resets, because an asynchronous clear of two flops on different clock leaves can leave them apart for a fraction of a nanosecond, in which a clock edge would see a false request.
+Data and address registers of the crossing and of the list SRAM have no reset.
+The other flops of each domain are reset asynchronously and released through the domain's reset synchronizer.
+
+Full scan uses eight chains, swapped and stitched by location in the flow.
+Chains 0 to 6 carry core flops and chain 7 the axil flops, so no chain changes clock, and no chain ends on a synchronizer's first stage.
+``scan_mode`` makes each reset synchronizer pass its reset port straight through, and ``scan_en`` drives the clock gates' test enable.
+The SRAMs are not scanned.
+Their BIST ports are tied off in the wrappers, byte masks are tied to all ones, and A_DLY and B_DLY are tied high as the datasheet requires.
