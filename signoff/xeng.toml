@@ -1,0 +1,42 @@
+include = "signoff/xeng.limits.toml"
+design = "design.json"
+# axil_clk is core_clk divided by two outside the block, rising edges aligned
+related_clocks = [["core_clk", "axil_clk"]]
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xeng_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xeng_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after placement; the ports stand in the RTL, outputs tied low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, asserted asynchronously and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "the clear outputs of the reset synchronizers sample each reset through two plain flops"
+
