@@ -19,7 +19,7 @@ Data formats
   The skew spreads every station over all eight banks, so a list in any order draws on every bank.
   Stations A and B share a bank on every word exactly when A = B mod 8, and such a baseline is called a same-bank baseline.
 * Ingest beat k of a fill carries time pair p = k div 8 and stations 4m to 4m+3 with m = k mod 8, one word each.
-  Its four words go to four different banks, (4m + j + p) mod 8 for j = 0 to 3, and the next beat takes the other four.
+  Its four words go to four different banks, (4m + j + p) mod 8 for j = 0 to 3, and within a time pair consecutive beats alternate between the two groups of four banks.
 * A list entry is 16 bits: station A in [4:0], station B in [9:5], flags in [15:10].
 * A visibility word is real sum [23:0], imaginary sum [47:24], list index [55:48], fill sequence number [63:56].
 * Each product component fits 17 bits, the sum of a sample's two components 18 bits, and 64 samples 24 bits, so the 24-bit accumulators cannot overflow (|V| is at most 64 x 2 x 128 x 128 = 2^21 in each part).
@@ -88,9 +88,11 @@ An offer carries a pairing entry of its lane, reserved when the offer is made, s
 The resolver puts the A read of an offered pair into bank queue (A + p) mod 8 and the B read into queue (B + p) mod 8 in the same cycle, or neither.
 An autocorrelation word (A = B) needs one read, which serves both operands.
 The four offers are taken in lane order starting from a lane that rotates each cycle.
-An offer is accepted when each queue that it targets has room for its reads after the reads already accepted in that cycle, and no queue takes more than two reads in one cycle.
+An offer is accepted when each queue that it targets has room for its reads after the reads already accepted in that cycle, and no queue takes more than three reads in one cycle.
 Room is counted from the queue's occupancy at the start of the cycle.
 A refused offer stays and is offered again in the next cycle.
+The plan allowed two reads a queue and cycle, but every generator and every lane runs at exactly the peak rate, so a refused offer is a cycle lost for good, and the cycle model shows that two reads cost 250 to 340 cycles a fill and miss 2,360 at every N (runs/cycle_model.rst).
+Three reads a queue and cycle meet it at N = 12 to 24.
 
 Each bank queue holds Q = N entries.
 Because every queued read already owns its pairing entry, every entry is eligible, and each bank issues the oldest entry of its queue every cycle.
@@ -159,8 +161,8 @@ Sizes
      - N
      - bank queue depth
    * - ``PAIR_ENTRIES`` (E)
-     - entries of each lane's pairing buffer
-     - sized by the cycle model from issue rate and hold time
+     - 12 a lane (P = 48)
+     - an entry is held 9 to 12 cycles on average, so a lane at one pair a cycle keeps 10 to 11 busy (runs/cycle_model.rst)
    * - bank pipeline
      - 5 cycles
      - E1 to E5 above
