@@ -190,6 +190,8 @@ Framing errors are handled as follows.
      - every beat is dropped up to and including the next TLAST, then DROPPED_FILLS increments
 
 While beats are dropped ``s_axis_tready`` is high and STATUS.DROPPING is 1.
+A TLAST on beat 0 is an early TLAST like any other.
+Because ingest cannot tell whether the channelizer was between fills when a core reset came, the first fill after every core reset is dropped and counted.
 
 Visibility stream
 -----------------
@@ -269,6 +271,8 @@ The next access is accepted after the previous response has been taken.
      - entry i of the baseline list, i = 0 to 255: [4:0] station A, [9:5] station B, [15:10] flags. Reset: not reset, kept through a core reset
 
 Unused bits read 0 and writes to them are ignored.
+All twelve address bits are decoded, so an address that is not a multiple of 4 gets SLVERR.
+LIST_LENGTH compares the whole 32-bit write data with 256.
 The flags are stored for software and do not change the correlation.
 Autocorrelations (A = B) are legal entries.
 
@@ -336,6 +340,7 @@ The flops that pass AXI4-Lite accesses between the domains, and every flop that 
    * - both
      - as both rows above
 
+Each reset must be held low for at least four ``core_clk`` cycles (two ``axil_clk`` cycles), so that both domains see its synchronized clear.
 No port accepts a transfer while the logic behind it is in reset.
 An access presented in the first cycle after a reset ends is served normally.
 
