@@ -1,0 +1,120 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+# Runs repeat exactly only at a fixed thread count.
+NUM_CORES = 4
+
+FLOW_SDC ?= constraints/xeng_func.sdc
+export FLOW_SDC
+
+BUILD = build/flow
+LOGS = $(BUILD)/logs
+RTL = $(sort $(wildcard rtl/*.sv))
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/orfs NUM_CORES=$(NUM_CORES) \
+	YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
+ORFS_RESULTS = build/orfs/results/ihp-sg13g2/xeng/base
+
+.PHONY: synth floorplan place flow-ci check-floorplan timing-eco FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/pdn.odb
+place: $(BUILD)/reports/7.58/setup_paths.rpt $(BUILD)/place.png
+flow-ci: $(BUILD)/global_place.odb check-floorplan
+
+# INPUTS OF EACH STAGE
+synth_inputs = $(RTL) flow/config.mk constraints/xeng_func.sdc
+common_inputs = flow/setup.tcl $(FLOW_SDC)
+floorplan_inputs = $(common_inputs) flow/floorplan.tcl
+macros_inputs = $(common_inputs) flow/macros.tcl
+pins_inputs = $(common_inputs) flow/pins.tcl
+scan_inputs = $(common_inputs) flow/scan.tcl
+pdn_inputs = $(common_inputs) flow/pdn.tcl
+global_place_inputs = $(common_inputs) flow/global_place.tcl
+place_inputs = $(common_inputs) flow/detail_place.tcl
+
+# A stamp is rewritten only when the content of its inputs changes, so a file that is
+# touched but not changed redoes nothing.
+$(BUILD)/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
+	@mkdir -p $(LOGS)
+	$(ORFS) clean_synth > $(LOGS)/synth.log 2>&1
+	$(ORFS) synth >> $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# OPENROAD STAGES
+define stage
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.stamp
+	$(call stage,floorplan)
+
+$(BUILD)/macros.odb: $(BUILD)/floorplan.odb $(BUILD)/macros.stamp
+	$(call stage,macros)
+
+$(BUILD)/pins.odb: $(BUILD)/macros.odb $(BUILD)/pins.stamp
+	$(call stage,pins)
+
+$(BUILD)/scan.odb: $(BUILD)/pins.odb $(BUILD)/scan.stamp
+	$(call stage,scan)
+
+$(BUILD)/pdn.odb: $(BUILD)/scan.odb $(BUILD)/pdn.stamp
+	$(call stage,pdn)
+
+$(BUILD)/global_place.odb: $(BUILD)/pdn.odb $(BUILD)/global_place.stamp
+	$(call stage,global_place)
+
+$(BUILD)/place.odb: $(BUILD)/global_place.odb $(BUILD)/place.stamp
+	$(call stage,detail_place)
+
+# REPORTS
+$(BUILD)/reports/7.58/setup_paths.rpt: $(BUILD)/place.odb flow/timing.tcl
+	$(call stage,timing)
+
+timing-eco: $(BUILD)/place.odb
+	@mkdir -p $(LOGS)
+	CORE_PERIOD=7.27 $(OPENROAD) flow/timing.tcl > $(LOGS)/timing_7.27.log 2>&1 || { tail -30 $(LOGS)/timing_7.27.log; exit 1; }
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
+	echo "read_db $(BUILD)/place.odb; write_def $(BUILD)/place.def" > $(BUILD)/write_def.tcl
+	$(OPENROAD) $(BUILD)/write_def.tcl > $(LOGS)/write_def.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -r flow/picture.py \
+		-rd def_file=$(BUILD)/place.def -rd image_file=$@ > $(LOGS)/picture.log 2>&1
+
+# CHECKS
+check-floorplan: $(BUILD)/global_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# VERIFICATION
+.PHONY: test model-test check-clears signoff-design signoff-early
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+# The structural check must pass on the RTL and reject the patched copy.
+check-clears:
+	@mkdir -p build/checks
+	yosys -c scripts/check_clears.tcl > build/checks/clears.log 2>&1 || { tail -5 build/checks/clears.log; exit 1; }
+	rm -rf build/checks/bad && mkdir -p build/checks/bad && cp -r rtl build/checks/bad/
+	cd build/checks/bad && patch -s -p1 < $(CURDIR)/tests/cases/list_enable_async_clear.patch
+	if RTL_DIR=build/checks/bad/rtl yosys -c scripts/check_clears.tcl > build/checks/clears_bad.log 2>&1; then \
+		echo "check_clears passed a bad input"; exit 1; fi
+	@echo "check_clears: passes on rtl/, fails on the patched copy"
+
+signoff-design:
+	signoff run signoff/xeng.toml --only lock,design
+
+signoff-early: $(BUILD)/global_place.odb
+	signoff run signoff/xeng.toml --early $(BUILD)/global_place.odb
+
+test: model-test check-clears signoff-design flow-ci signoff-early

@@ -1,0 +1,173 @@
+// Gather registers and pairing buffer between the eight bank read ports and the four lanes.
+module xeng_gather #(
+    parameter int BASELINES_IN_FLIGHT = 16,
+    parameter int PAIR_ENTRIES = 12,
+    localparam int SLOT_BITS = $clog2(BASELINES_IN_FLIGHT / 4),
+    localparam int ENTRY_BITS = $clog2(PAIR_ENTRIES),
+    localparam int TAG_BITS = ENTRY_BITS + 4
+) (
+    input  logic                    clk,
+    input  logic                    reset_n,
+    input  logic                    scan_en,
+
+    // READ PATH
+    input  logic [7:0]              issue_valid,
+    input  logic [8*TAG_BITS-1:0]   issue_tag,
+    input  logic [255:0]            bank_read_data,
+
+    // RESERVATION
+    input  logic [3:0]              reserve_valid,
+    input  logic [4*ENTRY_BITS-1:0] reserve_entry,
+    input  logic [4*SLOT_BITS-1:0]  reserve_slot,
+    output logic [3:0]              release_valid,
+    output logic [4*ENTRY_BITS-1:0] release_entry,
+
+    // LANES
+    output logic [3:0]              pair_valid,
+    output logic [4*SLOT_BITS-1:0]  pair_slot,
+    output logic [127:0]            pair_word_a,
+    output logic [127:0]            pair_word_b
+);
+
+  // TAG PIPELINE (E2, E3)
+  logic [7:0] tag_valid_e2;
+  logic [7:0] tag_valid_e3;
+  logic [8*TAG_BITS-1:0] tag_e2;
+  logic [8*TAG_BITS-1:0] tag_e3;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tag_valid_e2 <= 8'h00;
+      tag_valid_e3 <= 8'h00;
+    end else begin
+      tag_valid_e2 <= issue_valid;
+      tag_valid_e3 <= tag_valid_e2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_e2 <= issue_tag;
+    tag_e3 <= tag_e2;
+  end
+
+  // GATHER INPUT REGISTER (E4)
+  logic [7:0] input_valid;
+  logic [31:0] input_data [8];
+  logic [1:0] input_lane [8];
+  logic [ENTRY_BITS-1:0] input_entry [8];
+  logic [1:0] input_role [8];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      input_valid <= 8'h00;
+    end else begin
+      input_valid <= tag_valid_e3;
+    end
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_input
+    always_ff @(posedge clk) begin
+      input_data[bank] <= bank_read_data[32*bank+:32];
+      {input_role[bank], input_entry[bank], input_lane[bank]} <= tag_e3[TAG_BITS*bank+:TAG_BITS];
+    end
+  end
+
+  // PAIRING BUFFER (E5)
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [31:0] word [PAIR_ENTRIES][2];
+    logic [1:0] written [PAIR_ENTRIES];
+    logic [SLOT_BITS-1:0] entry_slot [PAIR_ENTRIES];
+    logic [PAIR_ENTRIES-1:0] complete;
+    logic [PAIR_ENTRIES-1:0] taken;
+    logic [ENTRY_BITS-1:0] last_entry;
+    logic [ENTRY_BITS-1:0] choice;
+    logic take_valid;
+    logic [ENTRY_BITS-1:0] take_entry;
+
+    for (genvar entry = 0; entry < PAIR_ENTRIES; entry++) begin : g_entry
+      for (genvar role = 0; role < 2; role++) begin : g_half
+        logic [7:0] match;
+        logic [2:0] source;
+        logic half_clk;
+        logic [31:0] word_q;
+
+        for (genvar bank = 0; bank < 8; bank++) begin : g_match
+          assign match[bank] = input_valid[bank] & (input_lane[bank] == 2'(lane)) & (input_entry[bank] == ENTRY_BITS'(entry)) & input_role[bank][role];
+        end
+
+        // At most one bank carries a given half, so the select is a plain OR encoding.
+        assign source[0] = match[1] | match[3] | match[5] | match[7];
+        assign source[1] = match[2] | match[3] | match[6] | match[7];
+        assign source[2] = match[4] | match[5] | match[6] | match[7];
+
+        xeng_clock_gate u_gate (
+            .clk        (clk),
+            .enable     (|match),
+            .test_enable(scan_en),
+            .gated_clk  (half_clk)
+        );
+
+        always_ff @(posedge half_clk) begin
+          word_q <= input_data[source];
+        end
+
+        assign word[entry][role] = word_q;
+
+        always_ff @(posedge clk or negedge reset_n) begin
+          if (!reset_n) begin
+            written[entry][role] <= 1'b0;
+          end else if (|match) begin
+            written[entry][role] <= 1'b1;
+          end else if (taken[entry]) begin
+            written[entry][role] <= 1'b0;
+          end
+        end
+      end
+
+      assign complete[entry] = &written[entry];
+
+      always_ff @(posedge clk) begin
+        if (reserve_valid[lane] && reserve_entry[ENTRY_BITS*lane+:ENTRY_BITS] == ENTRY_BITS'(entry)) begin
+          entry_slot[entry] <= reserve_slot[SLOT_BITS*lane+:SLOT_BITS];
+        end
+      end
+    end
+
+    // TAKE
+    // Complete entries are taken in turn, starting after the last one taken.
+    always_comb begin
+      choice = last_entry;
+      for (int step = PAIR_ENTRIES; step >= 1; step--) begin
+        if (complete[(int'(last_entry) + step) % PAIR_ENTRIES]) begin
+          choice = ENTRY_BITS'((int'(last_entry) + step) % PAIR_ENTRIES);
+        end
+      end
+    end
+
+    assign taken = (|complete) ? (PAIR_ENTRIES'(1) << choice) : '0;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        take_valid <= 1'b0;
+        last_entry <= '0;
+      end else begin
+        take_valid <= |complete;
+        if (|complete) begin
+          last_entry <= choice;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      take_entry <= choice;
+    end
+
+    assign release_valid[lane] = take_valid;
+    assign release_entry[ENTRY_BITS*lane+:ENTRY_BITS] = take_entry;
+    assign pair_valid[lane] = take_valid;
+    assign pair_slot[SLOT_BITS*lane+:SLOT_BITS] = entry_slot[take_entry];
+    assign pair_word_a[32*lane+:32] = word[take_entry][0];
+    assign pair_word_b[32*lane+:32] = word[take_entry][1];
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+Runs
+====
+
+Every run of the implementation flow that decided something is listed here, failed ones too.
+Figures are at the slow corner (slow_1p08V_125C, SRAMs slow_1p08V_125C) with the functional constraints, 5% derates and 3% setup uncertainty, unless a column says otherwise.
+Timing before the clock tree uses ideal clocks and placement parasitics, so it is an estimate of what the routed design will show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,244,684 (buffers removed)
+     - first_synthesis.rst
+   * - first placement, 7.58 ns
+     - detailed placement
+     - -4.698
+     - -8,846.9
+     - -0.204 (fast, ideal clocks)
+     - 1.136 (placer's congestion estimate)
+     - not routed
+     - 1,542,957
+     - first_placement.rst
+   * - first placement, timed at 7.27 ns
+     - detailed placement
+     - -4.999
+     - -10,644.7
+     - -0.204 (fast, ideal clocks)
+     -
+     - not routed
+     - 1,542,957
+     - first_placement.rst
+   * - flow checks on bad inputs
+     - each stops where intended
+     -
+     -
+     -
+     -
+     -
+     -
+     - flow_checks.rst

@@ -1,0 +1,1622 @@
+// Self-checking top-level testbench of the correlator, one scenario per +test=NAME.
+`timescale 1ns / 1ps
+
+module xeng_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] CTRL          = 12'h000;
+  localparam logic [11:0] LIST_LENGTH   = 12'h004;
+  localparam logic [11:0] STATUS        = 12'h008;
+  localparam logic [11:0] FILL_COUNT    = 12'h00C;
+  localparam logic [11:0] DROPPED_FILLS = 12'h010;
+  localparam logic [11:0] CONFIG        = 12'h014;
+  localparam logic [11:0] LIST_BASE     = 12'h400;
+
+  localparam logic [1:0] OKAY   = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  localparam logic [31:0] IDLE     = 32'd1;
+  localparam logic [31:0] DROPPING = 32'd2;
+
+  // BENCH LIMITS
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_NEVER  = 3;
+
+  localparam int CASE_SLOTS     = 2;
+  localparam int MAX_FILLS      = 6;
+  localparam int SLOT_BEATS     = MAX_FILLS * 256;
+  localparam int RING           = 16;
+  localparam int AXIL_TIMEOUT   = 2000;  // axil cycles
+  localparam int RESET_GRACE    = 4;     // axil cycles
+  localparam int FILL_LIMIT     = 2360;
+  localparam longint WATCHDOG   = 400000;  // core cycles
+  localparam int ERROR_LIMIT    = 20;
+
+  // PORTS
+  logic         core_clk       = 1'b0;
+  logic         core_rst_n     = 1'b1;
+  logic         axil_clk       = 1'b0;
+  logic         axil_rst_n     = 1'b1;
+  logic [127:0] s_axis_tdata   = '0;
+  logic         s_axis_tvalid  = 1'b0;
+  logic         s_axis_tlast   = 1'b0;
+  logic         s_axis_tready;
+  logic [63:0]  m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tlast;
+  logic         m_axis_tready  = 1'b0;
+  logic [11:0]  s_axil_awaddr  = '0;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata   = '0;
+  logic [3:0]   s_axil_wstrb   = '0;
+  logic         s_axil_wvalid  = 1'b0;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready  = 1'b0;
+  logic [11:0]  s_axil_araddr  = '0;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready  = 1'b0;
+  logic         scan_en        = 1'b0;
+  logic         scan_mode      = 1'b0;
+  logic [7:0]   scan_in        = '0;
+  logic [7:0]   scan_out;
+
+  xeng dut (.*);
+
+  // CLOCKS
+  // axil_clk toggles on every rising edge of core_clk, so its rising edges are aligned to core_clk.
+  real period_ns   = 7.58;
+  real drive_delay = 1.895;
+  real reset_delay = 2.8425;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay = period_ns / 4.0;
+    reset_delay = period_ns * 0.375;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      axil_clk = !axil_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  task automatic at_core_drive();
+    @(posedge core_clk);
+    #(drive_delay);
+  endtask
+
+  task automatic at_axil_drive();
+    @(posedge axil_clk);
+    #(drive_delay);
+  endtask
+
+  task automatic wait_core_cycles(input int count);
+    repeat (count) at_core_drive();
+  endtask
+
+  // ERRORS
+  int     error_count = 0;
+  longint cycle       = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("BENCH FAIL cycle %0d (%0t ns): %s", cycle, $time, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (cycle > WATCHDOG) begin
+      fail("watchdog expired");
+      finish_run();
+    end
+  end
+
+  // TEST VECTORS
+  string       cases_root = "tests/cases";
+  int          case_fills   [CASE_SLOTS];
+  logic [15:0] case_list    [CASE_SLOTS * 256];
+  logic [127:0] case_samples [CASE_SLOTS * SLOT_BEATS];
+  logic [47:0] case_expect  [CASE_SLOTS * SLOT_BEATS];
+  logic [47:0] pair_value   [CASE_SLOTS * MAX_FILLS * 1024];  // every station pair of every fill
+
+  initial begin
+    foreach (case_fills[i]) case_fills[i] = 0;
+    foreach (case_list[i]) case_list[i] = '0;
+    foreach (case_samples[i]) case_samples[i] = '0;
+    foreach (case_expect[i]) case_expect[i] = '0;
+    foreach (pair_value[i]) pair_value[i] = '0;
+  end
+
+  function automatic int pair_index(input int slot, input int fill, input int station_a, input int station_b);
+    return ((slot * MAX_FILLS + fill) * 32 + station_a) * 32 + station_b;
+  endfunction
+
+  function automatic logic [15:0] sample_of(input int slot, input int fill, input int station, input int time_index);
+    logic [127:0] beat;
+    logic [31:0]  word;
+    beat = case_samples[slot * SLOT_BEATS + fill * 256 + (time_index / 2) * 8 + station / 4];
+    word = beat[32 * (station % 4) +: 32];
+    return time_index[0] ? word[31:16] : word[15:0];
+  endfunction
+
+  function automatic logic [47:0] visibility(input int slot, input int fill, input int station_a, input int station_b);
+    int real_sum;
+    int imag_sum;
+    int real_a;
+    int imag_a;
+    int real_b;
+    int imag_b;
+    logic [15:0] sample_a;
+    logic [15:0] sample_b;
+    real_sum = 0;
+    imag_sum = 0;
+    for (int t = 0; t < 64; t++) begin
+      sample_a = sample_of(slot, fill, station_a, t);
+      sample_b = sample_of(slot, fill, station_b, t);
+      real_a = $signed(sample_a[7:0]);
+      imag_a = $signed(sample_a[15:8]);
+      real_b = $signed(sample_b[7:0]);
+      imag_b = $signed(sample_b[15:8]);
+      real_sum += real_a * real_b + imag_a * imag_b;
+      imag_sum += imag_a * real_b - real_a * imag_b;
+    end
+    return {imag_sum[23:0], real_sum[23:0]};
+  endfunction
+
+  // The bench computes every visibility itself and requires expect.hex to agree, so a word that
+  // matches the bench's value also matches the committed vectors.
+  task automatic load_case(input int slot, input string name);
+    string directory;
+    int    handle;
+    int    fills;
+    int    mismatches;
+    logic [15:0] entry;
+    logic [47:0] value;
+
+    directory = {cases_root, "/", name};
+    handle = $fopen({directory, "/fills.txt"}, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", directory, "/fills.txt"});
+      finish_run();
+    end
+    fills = 0;
+    void'($fscanf(handle, "%d", fills));
+    $fclose(handle);
+    if (fills < 1 || fills > MAX_FILLS) begin
+      fail($sformatf("%s has %0d fills, the bench takes 1 to %0d", name, fills, MAX_FILLS));
+      finish_run();
+    end
+    case_fills[slot] = fills;
+
+    $readmemh({directory, "/list.hex"}, case_list, slot * 256, slot * 256 + 255);
+    $readmemh({directory, "/samples.hex"}, case_samples, slot * SLOT_BEATS, slot * SLOT_BEATS + fills * 256 - 1);
+    $readmemh({directory, "/expect.hex"}, case_expect, slot * SLOT_BEATS, slot * SLOT_BEATS + fills * 256 - 1);
+
+    // one flat loop, since Verilator unrolls short loops with constant bounds
+    for (int n = 0; n < fills * 1024; n++)
+      pair_value[pair_index(slot, n / 1024, (n / 32) % 32, n % 32)] = visibility(slot, n / 1024, (n / 32) % 32, n % 32);
+
+    mismatches = 0;
+    for (int f = 0; f < fills; f++) begin
+      for (int i = 0; i < 256; i++) begin
+        entry = case_list[slot * 256 + i];
+        value = pair_value[pair_index(slot, f, int'(entry[4:0]), int'(entry[9:5]))];
+        if (value !== case_expect[slot * SLOT_BEATS + f * 256 + i]) begin
+          mismatches++;
+          if (mismatches <= 3)
+            fail($sformatf("%s expect.hex fill %0d index %0d is %h, the samples give %h",
+                           name, f, i, case_expect[slot * SLOT_BEATS + f * 256 + i], value));
+        end
+      end
+    end
+    if (mismatches > 0) begin
+      fail($sformatf("%s: %0d expected values disagree with the samples", name, mismatches));
+      finish_run();
+    end
+    $display("case %s: %0d fills", name, fills);
+  endtask
+
+  // LIST SHADOW
+  // An entry whose write was cut by a reset may hold either value, so two values are kept.
+  logic [15:0] list_shadow [256];
+  logic [15:0] list_other  [256];
+  bit          list_known  [256];
+
+  initial begin
+    foreach (list_shadow[i]) list_shadow[i] = '0;
+    foreach (list_other[i]) list_other[i] = '0;
+    foreach (list_known[i]) list_known[i] = 1'b0;
+  end
+
+  // SAMPLING
+  // Every check samples at the falling edge of core_clk, where inputs and outputs hold the values
+  // that the next rising edge takes. Inputs change a quarter period after a rising edge.
+  bit          checking        = 1'b0;
+  int          core_reset_age  = 0;
+  int          axil_reset_age  = 0;
+  bit          s_fire          = 1'b0;
+  bit          m_fire          = 1'b0;
+  bit          m_stalled       = 1'b0;
+  logic [64:0] m_stalled_word  = '0;
+  int          beats_accepted  = 0;
+  bit          drop_window     = 1'b0;
+  int          drop_window_age = 0;
+  longint      tlast_log        [$];
+  longint      ingest_tlast_log [$];
+
+  always @(negedge core_clk) begin
+    cycle++;
+    core_reset_age = core_rst_n ? 0 : core_reset_age + 1;
+    drop_window_age = drop_window ? drop_window_age + 1 : 0;
+    s_fire = s_axis_tvalid && s_axis_tready;
+    m_fire = m_axis_tvalid && m_axis_tready;
+
+    if (checking) begin
+      if (!core_rst_n && s_axis_tready)
+        fail("s_axis_tready high during core reset");
+      if (!core_rst_n && m_axis_tvalid)
+        fail("m_axis_tvalid high during core reset");
+      if (m_stalled && core_rst_n) begin
+        if (!m_axis_tvalid)
+          fail("m_axis_tvalid fell before the word was taken");
+        else if ({m_axis_tlast, m_axis_tdata} !== m_stalled_word)
+          fail($sformatf("m_axis word changed while stalled, %h to %h", m_stalled_word, {m_axis_tlast, m_axis_tdata}));
+      end
+      if (drop_window && drop_window_age > 2 && core_rst_n && !s_axis_tready)
+        fail("s_axis_tready low while beats are dropped");
+      if (m_fire)
+        scoreboard_take(m_axis_tdata, m_axis_tlast);
+    end
+
+    if (s_fire) begin
+      beats_accepted++;
+      if (s_axis_tlast)
+        ingest_tlast_log.push_back(cycle);
+    end
+    m_stalled = m_axis_tvalid && !m_axis_tready && core_rst_n;
+    m_stalled_word = {m_axis_tlast, m_axis_tdata};
+  end
+
+  // AXI4-LITE SAMPLING
+  // The slave may see a reset only through its clear synchronizer, so READY and VALID outputs are
+  // judged once a reset has been held for RESET_GRACE axil cycles.
+  bit          aw_fire        = 1'b0;
+  bit          w_fire         = 1'b0;
+  bit          ar_fire        = 1'b0;
+  bit          b_fire         = 1'b0;
+  bit          r_fire         = 1'b0;
+  int          write_accepts  = 0;
+  int          read_accepts   = 0;
+  int          b_count        = 0;
+  int          r_count        = 0;
+  int          writes_pending = 0;
+  int          reads_pending  = 0;
+  logic [1:0]  last_bresp     = '0;
+  logic [1:0]  last_rresp     = '0;
+  logic [31:0] last_rdata     = '0;
+  bit          b_stalled      = 1'b0;
+  logic [1:0]  b_stalled_resp = '0;
+  bit          r_stalled      = 1'b0;
+  logic [33:0] r_stalled_data = '0;
+
+  always @(negedge core_clk) begin
+    if (!axil_clk) begin
+      axil_reset_age = axil_rst_n ? 0 : axil_reset_age + 1;
+      aw_fire = s_axil_awvalid && s_axil_awready;
+      w_fire  = s_axil_wvalid && s_axil_wready;
+      ar_fire = s_axil_arvalid && s_axil_arready;
+      b_fire  = s_axil_bvalid && s_axil_bready;
+      r_fire  = s_axil_rvalid && s_axil_rready;
+
+      if (checking) begin
+        if (axil_reset_age > RESET_GRACE) begin
+          if (s_axil_awready || s_axil_wready || s_axil_arready)
+            fail("AXI4-Lite READY high during axil reset");
+          if (s_axil_bvalid || s_axil_rvalid)
+            fail("AXI4-Lite response valid during axil reset");
+        end
+        if (core_reset_age > 2 * RESET_GRACE && (s_axil_awready || s_axil_wready || s_axil_arready))
+          fail("AXI4-Lite READY high during core reset");
+        if (b_stalled && axil_rst_n) begin
+          if (!s_axil_bvalid)
+            fail("BVALID fell before the response was taken");
+          else if (s_axil_bresp !== b_stalled_resp)
+            fail("BRESP changed while stalled");
+        end
+        if (r_stalled && axil_rst_n) begin
+          if (!s_axil_rvalid)
+            fail("RVALID fell before the response was taken");
+          else if ({s_axil_rresp, s_axil_rdata} !== r_stalled_data)
+            fail("RDATA or RRESP changed while stalled");
+        end
+
+        if (axil_rst_n) begin
+          if (b_fire) begin
+            if (writes_pending == 0)
+              fail("write response without a write");
+            else
+              writes_pending--;
+            if (s_axil_bresp != OKAY && s_axil_bresp != SLVERR)
+              fail($sformatf("BRESP %0d is neither OKAY nor SLVERR", s_axil_bresp));
+            last_bresp = s_axil_bresp;
+            b_count++;
+          end
+          if (r_fire) begin
+            if (reads_pending == 0)
+              fail("read response without a read");
+            else
+              reads_pending--;
+            if (s_axil_rresp != OKAY && s_axil_rresp != SLVERR)
+              fail($sformatf("RRESP %0d is neither OKAY nor SLVERR", s_axil_rresp));
+            if (s_axil_rresp == SLVERR && s_axil_rdata != 0)
+              fail($sformatf("read data %h with SLVERR", s_axil_rdata));
+            last_rresp = s_axil_rresp;
+            last_rdata = s_axil_rdata;
+            r_count++;
+          end
+          if (aw_fire != w_fire)
+            fail("write address and write data accepted in different cycles");
+          if (aw_fire && ar_fire)
+            fail("read and write accepted in the same cycle");
+          if ((aw_fire || w_fire || ar_fire) && writes_pending + reads_pending > 0)
+            fail("access accepted while a response is pending");
+          if (aw_fire || w_fire) begin
+            writes_pending++;
+            write_accepts++;
+          end
+          if (ar_fire) begin
+            reads_pending++;
+            read_accepts++;
+          end
+        end
+      end
+
+      if (!axil_rst_n) begin
+        writes_pending = 0;
+        reads_pending = 0;
+      end
+      b_stalled = s_axil_bvalid && !s_axil_bready && axil_rst_n;
+      b_stalled_resp = s_axil_bresp;
+      r_stalled = s_axil_rvalid && !s_axil_rready && axil_rst_n;
+      r_stalled_data = {s_axil_rresp, s_axil_rdata};
+    end
+  end
+
+  // READY PATTERNS
+  int output_ready_mode     = READY_ALWAYS;
+  int output_ready_percent  = 50;
+  int response_ready_mode   = READY_ALWAYS;
+  int response_ready_percent = 50;
+
+  function automatic logic ready_pattern(input int mode, input logic current, input int percent);
+    case (mode)
+      READY_TOGGLE: return !current;
+      READY_RANDOM: return $urandom_range(99) < percent;
+      READY_NEVER:  return 1'b0;
+      default:      return 1'b1;
+    endcase
+  endfunction
+
+  always begin
+    at_core_drive();
+    m_axis_tready = ready_pattern(output_ready_mode, m_axis_tready, output_ready_percent);
+  end
+
+  always begin
+    at_axil_drive();
+    s_axil_bready = ready_pattern(response_ready_mode, s_axil_bready, response_ready_percent);
+    s_axil_rready = ready_pattern(response_ready_mode, s_axil_rready, response_ready_percent);
+  end
+
+  // INGEST DRIVER
+  // A beat stays valid until it is taken, through a core reset too, as the channelizer would hold it.
+  logic [128:0] beat_queue [$];
+  int           ingest_mode    = READY_ALWAYS;
+  int           ingest_percent = 70;
+  logic         ingest_phase   = 1'b0;
+
+  always begin
+    at_core_drive();
+    if (s_fire && beat_queue.size() > 0)
+      void'(beat_queue.pop_front());
+    ingest_phase = ready_pattern(ingest_mode, ingest_phase, ingest_percent);
+    if (s_axis_tvalid && !s_fire) begin
+      s_axis_tvalid = 1'b1;
+    end else if (beat_queue.size() > 0 && ingest_phase) begin
+      {s_axis_tlast, s_axis_tdata} = beat_queue[0];
+      s_axis_tvalid = 1'b1;
+    end else begin
+      s_axis_tvalid = 1'b0;
+    end
+  end
+
+  // Beats first to first+count-1 of a fill, with TLAST on beat last_beat (none if negative).
+  task automatic push_beats(input int slot, input int fill, input int first, input int count, input int last_beat = 255);
+    logic [127:0] data;
+    for (int k = first; k < first + count; k++) begin
+      data = case_samples[slot * SLOT_BEATS + fill * 256 + k];
+      beat_queue.push_back({k == last_beat, data});
+    end
+  endtask
+
+  task automatic push_fill(input int slot, input int fill);
+    push_beats(slot, fill, 0, 256);
+  endtask
+
+  task automatic wait_ingest_idle(input int timeout_cycles = 20000);
+    int waited;
+    waited = 0;
+    while (beat_queue.size() > 0 || s_axis_tvalid) begin
+      at_core_drive();
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("ingest stalled with %0d beats left", beat_queue.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // SCOREBOARD
+  // One entry per expected fill, in fill order. The entry holds the length latched for the fill and
+  // the expected value of every list index below it.
+  logic [47:0] expected_value  [RING][256];
+  int          expected_length [RING];
+  int          expected_head   = 0;
+  int          expected_tail   = 0;
+  int          fills_completed = 0;
+  bit          fill_open       = 1'b0;
+  int          open_slot       = 0;
+  int          open_words      = 0;
+  bit          index_seen      [256];
+  int          dropped_expected = 0;
+
+  initial begin
+    foreach (expected_length[i]) expected_length[i] = 0;
+    foreach (index_seen[i]) index_seen[i] = 1'b0;
+  end
+
+  function automatic string complex_text(input logic [47:0] value);
+    return $sformatf("(%0d, %0d)", $signed(value[23:0]), $signed(value[47:24]));
+  endfunction
+
+  function automatic void scoreboard_take(input logic [63:0] word, input logic last);
+    int index;
+    int length;
+    index = int'(word[55:48]);
+
+    if (!fill_open) begin
+      while (expected_head != expected_tail && expected_length[expected_head % RING] == 0) begin
+        expected_head++;
+        fills_completed++;
+      end
+      if (expected_head == expected_tail) begin
+        fail($sformatf("visibility %h with no fill expected", word));
+        return;
+      end
+      fill_open = 1'b1;
+      open_slot = expected_head % RING;
+      open_words = 0;
+      foreach (index_seen[i]) index_seen[i] = 1'b0;
+    end
+
+    length = expected_length[open_slot];
+    if (word[63:56] != fills_completed[7:0])
+      fail($sformatf("word %h carries fill %0d, expected fill %0d", word, word[63:56], fills_completed % 256));
+    if (index >= length)
+      fail($sformatf("fill %0d: index %0d beyond its length %0d", fills_completed, index, length));
+    else if (index_seen[index])
+      fail($sformatf("fill %0d: index %0d repeated", fills_completed, index));
+    else begin
+      index_seen[index] = 1'b1;
+      if (word[47:0] !== expected_value[open_slot][index])
+        fail($sformatf("fill %0d index %0d: got %s, expected %s", fills_completed, index,
+                       complex_text(word[47:0]), complex_text(expected_value[open_slot][index])));
+    end
+
+    open_words++;
+    if (open_words == length) begin
+      if (!last)
+        fail($sformatf("fill %0d: TLAST missing on word %0d of %0d", fills_completed, open_words, length));
+      fill_open = 1'b0;
+      expected_head++;
+      fills_completed++;
+      tlast_log.push_back(cycle);
+    end else if (last) begin
+      fail($sformatf("fill %0d: TLAST on word %0d of %0d", fills_completed, open_words, length));
+    end
+  endfunction
+
+  function automatic void scoreboard_reset();
+    fill_open = 1'b0;
+    expected_head = expected_tail;
+    fills_completed = 0;
+    dropped_expected = 0;
+  endfunction
+
+  // The number that the next expected fill will carry.
+  function automatic int next_sequence();
+    return fills_completed + (expected_tail - expected_head);
+  endfunction
+
+  function automatic void expect_fill(input int slot, input int fill, input int length);
+    int ring;
+    logic [15:0] entry;
+    ring = expected_tail % RING;
+    if (expected_tail - expected_head >= RING)
+      fail("bench: too many fills expected at once");
+    for (int i = 0; i < length; i++) begin
+      entry = list_shadow[i];
+      if (!list_known[i] || entry != list_other[i])
+        fail($sformatf("bench: list entry %0d is not known", i));
+      expected_value[ring][i] = pair_value[pair_index(slot, fill, int'(entry[4:0]), int'(entry[9:5]))];
+    end
+    expected_length[ring] = length;
+    expected_tail++;
+  endfunction
+
+  function automatic bit words_pending();
+    for (int n = expected_head; n < expected_tail; n++)
+      if (expected_length[n % RING] > 0)
+        return 1'b1;
+    return fill_open;
+  endfunction
+
+  // AXI4-LITE MASTER
+  // One process for each direction serves the requests of the tasks below, so a read and a write can
+  // be presented in the same cycle. Verilator inlines every task at each call, so the handshakes are
+  // kept out of the tasks to hold the generated code to a size that compiles in reasonable time.
+  int          write_requests = 0;
+  int          writes_served  = 0;
+  logic [11:0] write_address  = '0;
+  logic [31:0] write_data     = '0;
+  logic [3:0]  write_strobe   = '0;
+  logic [1:0]  write_response = '0;
+  bit          write_aborted  = 1'b0;
+  int          read_requests  = 0;
+  int          reads_served   = 0;
+  logic [11:0] read_address   = '0;
+  logic [31:0] read_data      = '0;
+  logic [1:0]  read_response  = '0;
+  bit          read_aborted   = 1'b0;
+  bit          axil_aborted   = 1'b0;  // the last access was cut by an axil reset
+
+  always begin
+    int accepts;
+    int responses;
+    int waited;
+    wait (write_requests != writes_served);
+    at_axil_drive();
+    accepts = write_accepts;
+    responses = b_count;
+    write_aborted = 1'b0;
+    write_response = SLVERR;
+    s_axil_awaddr = write_address;
+    s_axil_wdata = write_data;
+    s_axil_wstrb = write_strobe;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    waited = 0;
+    while (write_accepts == accepts && !write_aborted) begin
+      at_axil_drive();
+      waited++;
+      write_aborted = !axil_rst_n;
+      if (waited > AXIL_TIMEOUT) begin
+        fail($sformatf("write to %h never accepted", write_address));
+        finish_run();
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    waited = 0;
+    while (b_count == responses && !write_aborted) begin
+      at_axil_drive();
+      waited++;
+      write_aborted = !axil_rst_n;
+      if (waited > AXIL_TIMEOUT) begin
+        fail($sformatf("write to %h got no response", write_address));
+        finish_run();
+      end
+    end
+    write_response = last_bresp;
+    writes_served++;
+  end
+
+  always begin
+    int accepts;
+    int responses;
+    int waited;
+    wait (read_requests != reads_served);
+    at_axil_drive();
+    accepts = read_accepts;
+    responses = r_count;
+    read_aborted = 1'b0;
+    read_response = SLVERR;
+    s_axil_araddr = read_address;
+    s_axil_arvalid = 1'b1;
+    waited = 0;
+    while (read_accepts == accepts && !read_aborted) begin
+      at_axil_drive();
+      waited++;
+      read_aborted = !axil_rst_n;
+      if (waited > AXIL_TIMEOUT) begin
+        fail($sformatf("read of %h never accepted", read_address));
+        finish_run();
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    waited = 0;
+    while (r_count == responses && !read_aborted) begin
+      at_axil_drive();
+      waited++;
+      read_aborted = !axil_rst_n;
+      if (waited > AXIL_TIMEOUT) begin
+        fail($sformatf("read of %h got no response", read_address));
+        finish_run();
+      end
+    end
+    read_response = last_rresp;
+    read_data = last_rdata;
+    reads_served++;
+  end
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
+                            input logic [3:0] strobe = 4'hF);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_requests++;
+    wait (writes_served == write_requests);
+    response = write_aborted ? SLVERR : write_response;
+    axil_aborted = write_aborted;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    read_address = address;
+    read_requests++;
+    wait (reads_served == read_requests);
+    data = read_aborted ? '0 : read_data;
+    response = read_aborted ? SLVERR : read_response;
+    axil_aborted = read_aborted;
+  endtask
+
+  function automatic string response_text(input logic [1:0] response);
+    return response == OKAY ? "OKAY" : (response == SLVERR ? "SLVERR" : $sformatf("%0d", response));
+  endfunction
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input logic [1:0] expected = OKAY, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axil_write(address, data, response, strobe);
+    if (response !== expected)
+      fail($sformatf("write %h to %h: %s, expected %s", data, address, response_text(response), response_text(expected)));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axil_read(address, data, response);
+    if (response !== OKAY)
+      fail($sformatf("read of %h: %s", address, response_text(response)));
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected, input logic [1:0] expected_response = OKAY);
+    logic [31:0] data;
+    logic [1:0]  response;
+    axil_read(address, data, response);
+    if (response !== expected_response)
+      fail($sformatf("read of %h: %s, expected %s", address, response_text(response), response_text(expected_response)));
+    else if (data !== expected)
+      fail($sformatf("read of %h: %h, expected %h", address, data, expected));
+  endtask
+
+  // Registers that follow an event in the core are polled, since the update reaches them a few cycles later.
+  task automatic wait_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                               input int attempts = 400);
+    logic [31:0] data;
+    for (int n = 0; n < attempts; n++) begin
+      read_register(address, data);
+      if ((data & mask) === expected)
+        return;
+    end
+    fail($sformatf("register %h stays %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  task automatic write_list(input int index, input logic [15:0] entry, input logic [1:0] expected = OKAY);
+    write_register(LIST_BASE + 12'(4 * index), {16'h0, entry}, expected);
+    if (expected == OKAY) begin
+      list_shadow[index] = entry;
+      list_other[index] = entry;
+      list_known[index] = 1'b1;
+    end
+  endtask
+
+  task automatic check_list(input int index);
+    logic [31:0] data;
+    read_register(LIST_BASE + 12'(4 * index), data);
+    if (!list_known[index])
+      return;
+    if (data !== {16'h0, list_shadow[index]} && data !== {16'h0, list_other[index]})
+      fail($sformatf("LIST[%0d] reads %h, expected %h", index, data, list_shadow[index]));
+  endtask
+
+  task automatic load_list(input int slot, input int count);
+    for (int i = 0; i < count; i++)
+      write_list(i, case_list[slot * 256 + i]);
+  endtask
+
+  // FILL_COUNT read while fills complete can lag the scoreboard by one fill.
+  task automatic check_fill_count_running();
+    int completed_before;
+    logic [31:0] data;
+    completed_before = fills_completed;
+    read_register(FILL_COUNT, data);
+    if (int'(data) < completed_before - 1 || int'(data) > fills_completed + (expected_tail - expected_head))
+      fail($sformatf("FILL_COUNT %0d outside %0d to %0d", data, completed_before - 1, fills_completed));
+  endtask
+
+  task automatic check_config();
+    logic [31:0] data;
+    read_register(CONFIG, data);
+    if (data[31:16] != 0 || data[7:0] < 8 || data[7:0] > 24 || data[1:0] != 0 || data[15:8] == 0)
+      fail($sformatf("CONFIG %h: N must be a multiple of 4 from 8 to 24 and the pairing entries above 0", data));
+  endtask
+
+  // RESETS
+  task automatic core_reset_assert();
+    core_rst_n = 1'b0;
+    scoreboard_reset();
+  endtask
+
+  task automatic axil_reset_assert();
+    axil_rst_n = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+  endtask
+
+  // Releases the core reset at an axil drive point, where an access can start in the same cycle.
+  task automatic core_reset_release();
+    at_axil_drive();
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic axil_reset_release();
+    at_axil_drive();
+    axil_rst_n = 1'b1;
+  endtask
+
+  // After a core reset ingest drops beats through the next TLAST, so a single TLAST beat resynchronizes it.
+  task automatic resync_ingest();
+    beat_queue.push_back({1'b1, 128'h0});
+    wait_ingest_idle();
+    dropped_expected++;
+    wait_register(DROPPED_FILLS, 32'hFFFF_FFFF, dropped_expected);
+    wait_register(STATUS, DROPPING, 0);
+  endtask
+
+  task automatic check_reset_values();
+    check_register(CTRL, 0);
+    check_register(LIST_LENGTH, 0);
+    check_register(STATUS, IDLE | DROPPING);
+    check_register(FILL_COUNT, 0);
+    check_register(DROPPED_FILLS, 0);
+    check_config();
+  endtask
+
+  task automatic wait_fills_done(input int timeout_cycles = 40000);
+    int waited;
+    int empty_fills;
+    waited = 0;
+    while (words_pending()) begin
+      at_core_drive();
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("fill %0d incomplete: %0d words taken, %0d fills expected", fills_completed, open_words,
+                       expected_tail - expected_head));
+        finish_run();
+      end
+    end
+    // Empty fills emit nothing and are seen only in FILL_COUNT.
+    empty_fills = expected_tail - expected_head;
+    if (empty_fills > 0) begin
+      wait_register(FILL_COUNT, 32'hFFFF_FFFF, 32'(fills_completed + empty_fills));
+      expected_head = expected_tail;
+      fills_completed += empty_fills;
+    end
+  endtask
+
+  task automatic wait_idle();
+    wait_register(STATUS, IDLE, IDLE);
+  endtask
+
+  task automatic check_counters();
+    check_register(FILL_COUNT, 32'(fills_completed % 65536));
+    check_register(DROPPED_FILLS, 32'(dropped_expected % 65536));
+  endtask
+
+  // Waits until the fill with the given number has started, seen by its first word or, for
+  // an empty fill, by FILL_COUNT.
+  task automatic wait_fill_started(input int fill_number, input int length);
+    int waited;
+    logic [31:0] data;
+    waited = 0;
+    if (length == 0) begin
+      wait_register(FILL_COUNT, 32'hFFFF_FFFF, 32'(fill_number + 1), 2000);
+      return;
+    end
+    while (!(fill_open && fills_completed == fill_number) && fills_completed <= fill_number) begin
+      at_core_drive();
+      waited++;
+      if (waited > 40000) begin
+        fail($sformatf("fill %0d never started", fill_number));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Runs a sequence of fills whose lengths differ. Beat 255 of each fill is held back until the
+  // fill before it has started and the new length is written, so every fill latches its own length
+  // while the next one is already being loaded.
+  int plan_fill   [16];
+  int plan_length [16];
+
+  task automatic run_plan(input int slot, input int count);
+    int fill_number;
+    write_register(LIST_LENGTH, 32'(plan_length[0]));
+    write_register(CTRL, 1);
+    fill_number = next_sequence();
+    expect_fill(slot, plan_fill[0], plan_length[0]);
+    push_fill(slot, plan_fill[0]);
+    for (int n = 1; n < count; n++) begin
+      push_beats(slot, plan_fill[n], 0, 255);
+      wait_fill_started(fill_number, plan_length[n - 1]);
+      write_register(LIST_LENGTH, 32'(plan_length[n]));
+      fill_number = next_sequence();
+      expect_fill(slot, plan_fill[n], plan_length[n]);
+      push_beats(slot, plan_fill[n], 255, 1);
+    end
+    wait_fills_done();
+  endtask
+
+  // START OF EVERY RUN
+  task automatic bench_start();
+    at_core_drive();
+    core_rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    wait_core_cycles(4);
+    checking = 1'b1;
+    wait_core_cycles(12);
+    at_axil_drive();
+    core_rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    wait_core_cycles(4);
+  endtask
+
+  // RUN: DIRECTED
+  task automatic run_directed();
+    load_case(0, "directed");
+    check_reset_values();
+    resync_ingest();
+    load_list(0, 256);
+    write_register(LIST_LENGTH, 256);
+    write_register(CTRL, 1);
+    check_register(STATUS, 0);
+    for (int f = 0; f < 4; f++) begin
+      expect_fill(0, f, 256);
+      push_fill(0, f);
+    end
+    wait_fills_done();
+    write_register(CTRL, 0);
+    wait_idle();
+    check_counters();
+    check_register(STATUS, IDLE);
+  endtask
+
+  // RUN: RANDOM
+  task automatic run_random();
+    load_case(0, "random");
+    resync_ingest();
+    load_list(0, 256);
+    ingest_mode = READY_RANDOM;
+    ingest_percent = 60;
+    output_ready_mode = READY_RANDOM;
+    output_ready_percent = 85;
+    for (int n = 0; n < case_fills[0]; n++) begin
+      plan_fill[n] = n;
+      plan_length[n] = $urandom_range(256, 1);
+    end
+    plan_length[$urandom_range(case_fills[0] - 1)] = 256;
+    run_plan(0, case_fills[0]);
+    check_counters();
+  endtask
+
+  // RUN: BACKPRESSURE
+  bit traffic_stop = 1'b0;
+
+  // Register and list accesses with known outcomes while the core runs with RUN set.
+  task automatic axil_traffic(input int length);
+    int index;
+    while (!traffic_stop) begin
+      index = $urandom_range(length - 1);
+      case ($urandom_range(5))
+        0: check_list(index);
+        1: check_register(LIST_LENGTH, 32'(length));
+        2: check_register(CTRL, 1);
+        3: write_register(LIST_LENGTH, 32'(length));
+        4: write_list(index, ~list_shadow[index], SLVERR);
+        default: check_fill_count_running();
+      endcase
+    end
+  endtask
+
+  task automatic run_backpressure();
+    localparam int LENGTH = 96;
+    load_case(0, "random");
+    resync_ingest();
+    load_list(0, LENGTH);
+    write_register(LIST_LENGTH, LENGTH);
+    write_register(CTRL, 1);
+
+    // every-cycle toggling
+    ingest_mode = READY_TOGGLE;
+    output_ready_mode = READY_TOGGLE;
+    response_ready_mode = READY_TOGGLE;
+    for (int f = 0; f < 2; f++) begin
+      expect_fill(0, f, LENGTH);
+      push_fill(0, f);
+    end
+    traffic_stop = 1'b0;
+    fork
+      axil_traffic(LENGTH);
+      begin
+        wait_fills_done();
+        traffic_stop = 1'b1;
+      end
+    join
+
+    // random, with the output mostly stalled so that the whole pipeline backs up
+    ingest_mode = READY_RANDOM;
+    output_ready_mode = READY_RANDOM;
+    output_ready_percent = 15;
+    response_ready_mode = READY_RANDOM;
+    for (int f = 2; f < 4; f++) begin
+      expect_fill(0, f, LENGTH);
+      push_fill(0, f);
+    end
+    traffic_stop = 1'b0;
+    fork
+      axil_traffic(LENGTH);
+      begin
+        wait_fills_done();
+        traffic_stop = 1'b1;
+      end
+    join
+
+    // long stall, then release
+    ingest_mode = READY_ALWAYS;
+    output_ready_mode = READY_NEVER;
+    response_ready_mode = READY_ALWAYS;
+    expect_fill(0, 4, LENGTH);
+    push_fill(0, 4);
+    wait_core_cycles(1500);
+    if (!m_axis_tvalid)
+      fail("m_axis_tvalid low after a long stall with a fill pending");
+    output_ready_mode = READY_ALWAYS;
+    wait_fills_done();
+    check_counters();
+  endtask
+
+  // RUN: LENGTHS
+  task automatic run_lengths();
+    load_case(0, "random");
+    resync_ingest();
+    load_list(0, 256);
+    plan_fill[0] = 0;
+    plan_length[0] = 0;
+    plan_fill[1] = 1;
+    plan_length[1] = 0;
+    plan_fill[2] = 2;
+    plan_length[2] = 256;
+    plan_fill[3] = 3;
+    plan_length[3] = 1;
+    plan_fill[4] = 4;
+    plan_length[4] = 16;
+    run_plan(0, 5);
+    check_counters();
+    write_register(CTRL, 0);
+    wait_idle();
+  endtask
+
+  // RUN: FRAMING
+  task automatic run_framing();
+    localparam int LENGTH = 40;
+    load_case(0, "random");
+    resync_ingest();
+    load_list(0, LENGTH);
+    write_register(LIST_LENGTH, LENGTH);
+    write_register(CTRL, 1);
+
+    // TLAST early on beat 99, then on beat 200, each followed at once by a good fill
+    push_beats(0, 0, 0, 100, 99);
+    expect_fill(0, 1, LENGTH);
+    push_fill(0, 1);
+    push_beats(0, 2, 0, 201, 200);
+    expect_fill(0, 3, LENGTH);
+    push_fill(0, 3);
+    dropped_expected += 2;
+    wait_ingest_idle();
+    wait_fills_done();
+    wait_register(DROPPED_FILLS, 32'hFFFF_FFFF, dropped_expected);
+    check_register(STATUS, 0);
+
+    // beat 255 without TLAST drops through the TLAST of the next fill
+    push_beats(0, 4, 0, 256, -1);
+    wait_ingest_idle();
+    wait_register(STATUS, DROPPING, DROPPING);
+    check_register(DROPPED_FILLS, dropped_expected);
+    drop_window = 1'b1;
+    push_fill(0, 5);
+    wait_ingest_idle();
+    drop_window = 1'b0;
+    dropped_expected++;
+    wait_register(DROPPED_FILLS, 32'hFFFF_FFFF, dropped_expected);
+    check_register(STATUS, 0);
+
+    expect_fill(0, 0, LENGTH);
+    push_fill(0, 0);
+    wait_fills_done();
+    check_counters();
+  endtask
+
+  // RUN: CORE RESET DURING INGEST
+  task automatic run_core_reset_ingest();
+    localparam int LENGTH = 64;
+    int target;
+    logic [1:0] response;
+    load_case(0, "random");
+    resync_ingest();
+    load_list(0, LENGTH);
+    write_register(LIST_LENGTH, LENGTH);
+    write_register(CTRL, 1);
+
+    expect_fill(0, 0, LENGTH);
+    push_fill(0, 0);
+    target = beats_accepted + 256 + 101;
+    push_fill(0, 1);
+
+    // reset right after beat 100 of fill 1 is taken, while fill 0 is being correlated
+    wait (beats_accepted == target);
+    @(posedge core_clk);
+    #(reset_delay);
+    core_reset_assert();
+    ingest_mode = READY_TOGGLE;
+    wait_core_cycles(12);
+
+    // beat 101 and a register write in the first cycle after release
+    fork
+      core_reset_release();
+      axil_write(LIST_LENGTH, LENGTH, response);
+    join
+    if (response !== OKAY)
+      fail($sformatf("write in the first cycle after core reset: %s", response_text(response)));
+    check_register(STATUS, IDLE | DROPPING);
+    check_register(LIST_LENGTH, LENGTH);
+    check_register(CTRL, 0);
+    check_register(FILL_COUNT, 0);
+    write_register(CTRL, 1);
+
+    // beats 101 to 255 are dropped through the TLAST
+    wait_ingest_idle();
+    dropped_expected++;
+    wait_register(DROPPED_FILLS, 32'hFFFF_FFFF, dropped_expected);
+    check_register(STATUS, 0);
+
+    expect_fill(0, 2, LENGTH);
+    push_fill(0, 2);
+    expect_fill(0, 3, LENGTH);
+    push_fill(0, 3);
+    wait_fills_done();
+    check_counters();
+  endtask
+
+  // RUN: CORE RESET DURING CORRELATION
+  task automatic run_core_reset_correlate();
+    load_case(0, "random");
+    resync_ingest();
+    load_list(0, 256);
+    write_register(LIST_LENGTH, 256);
+    write_register(CTRL, 1);
+    expect_fill(0, 0, 256);
+    push_fill(0, 0);
+    expect_fill(0, 1, 256);
+    push_fill(0, 1);
+    wait_ingest_idle();
+
+    // stall the output mid-fill and reset with a word held
+    wait (fill_open && open_words >= 40);
+    output_ready_mode = READY_NEVER;
+    wait_core_cycles(300);
+    if (!m_axis_tvalid)
+      fail("no word held on m_axis before the reset");
+    #(reset_delay - drive_delay);
+    core_reset_assert();
+    wait_core_cycles(12);
+    core_reset_release();
+    output_ready_mode = READY_ALWAYS;
+
+    // no word may follow until new fills are loaded
+    wait_core_cycles(200);
+    write_register(LIST_LENGTH, 256);
+    write_register(CTRL, 1);
+    resync_ingest();
+    expect_fill(0, 2, 256);
+    push_fill(0, 2);
+    expect_fill(0, 3, 256);
+    push_fill(0, 3);
+    wait_fills_done();
+    check_counters();
+    check_register(STATUS, 0);
+  endtask
+
+  // RUN: CORE RESET DURING AXI4-LITE ACCESSES
+  // Resets an access d core cycles after the edge that accepted it. At d = 0 the core cannot have
+  // served it yet, so SLVERR is required. Later it may have completed, and then OKAY is allowed.
+  task automatic reset_after_accept(input int delay_cycles, input bit is_write);
+    int accepts;
+    accepts = is_write ? write_accepts : read_accepts;
+    wait ((is_write ? write_accepts : read_accepts) != accepts);
+    @(posedge core_clk);
+    repeat (delay_cycles) @(posedge core_clk);
+    #(reset_delay);
+    core_reset_assert();
+    wait_core_cycles(12);
+    core_reset_release();
+  endtask
+
+  task automatic run_core_reset_axil();
+    int index;
+    logic [15:0] entry;
+    logic [31:0] data;
+    logic [1:0]  response;
+    load_case(0, "random");
+    load_list(0, 256);
+
+    // list writes cut at different distances from their acceptance
+    for (int d = 0; d < 6; d++) begin
+      index = 17 + 37 * d;
+      entry = ~list_shadow[index];
+      fork
+        axil_write(LIST_BASE + 12'(4 * index), {16'h0, entry}, response);
+        reset_after_accept(d, 1'b1);
+      join
+      if (d == 0 && response !== SLVERR)
+        fail($sformatf("list write cut by a core reset: %s, expected SLVERR", response_text(response)));
+      list_other[index] = entry;
+      if (response == OKAY)
+        list_shadow[index] = entry;
+      check_list(index);
+    end
+
+    // register write, register read and list read cut
+    fork
+      axil_write(LIST_LENGTH, 77, response);
+      reset_after_accept(0, 1'b1);
+    join
+    if (response !== SLVERR)
+      fail($sformatf("register write cut by a core reset: %s, expected SLVERR", response_text(response)));
+    fork
+      axil_write(CTRL, 1, response);
+      reset_after_accept(0, 1'b1);
+    join
+    if (response !== SLVERR)
+      fail($sformatf("CTRL write cut by a core reset: %s, expected SLVERR", response_text(response)));
+    fork
+      axil_read(CONFIG, data, response);
+      reset_after_accept(0, 1'b0);
+    join
+    if (response !== SLVERR)
+      fail($sformatf("register read cut by a core reset: %s, expected SLVERR", response_text(response)));
+
+    // list read presented during a core reset, then one in the first cycle after release
+    core_reset_assert();
+    fork
+      begin
+        wait_core_cycles(16);
+        core_reset_release();
+      end
+      begin
+        wait_core_cycles(10);
+        axil_read(LIST_BASE + 12'(4 * 5), data, response);
+      end
+    join
+    if (response !== OKAY || data !== {16'h0, list_shadow[5]})
+      fail($sformatf("list read presented during core reset: %s %h", response_text(response), data));
+    core_reset_assert();
+    wait_core_cycles(12);
+    fork
+      core_reset_release();
+      axil_read(LIST_BASE + 12'(4 * 6), data, response);
+    join
+    if (response !== OKAY || data !== {16'h0, list_shadow[6]})
+      fail($sformatf("list read in the first cycle after core reset: %s %h", response_text(response), data));
+    check_reset_values();
+
+    // write address alone across a core reset, data in the first cycle after release
+    index = 200;
+    entry = 16'h5A5A ^ list_shadow[index];
+    at_axil_drive();
+    s_axil_awaddr = LIST_BASE + 12'(4 * index);
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = {16'hFFFF, entry};
+    s_axil_wstrb = 4'hF;
+    wait_core_cycles(8);
+    core_reset_assert();
+    wait_core_cycles(12);
+    fork
+      core_reset_release();
+      begin
+        at_axil_drive();
+        s_axil_wvalid = 1'b1;
+      end
+    join
+    wait_write_handshake();
+    list_shadow[index] = entry;
+    list_other[index] = entry;
+    write_list(index + 1, 16'h3C3C);
+    check_list(index);
+    check_list(index + 1);
+
+    // every entry survived
+    for (int i = 0; i < 256; i++)
+      check_list(i);
+    check_reset_values();
+  endtask
+
+  // RUN: AXIL RESET
+  task automatic run_axil_reset();
+    localparam int LENGTH = 48;
+    logic [31:0] data;
+    logic [1:0]  response;
+    load_case(0, "random");
+    resync_ingest();
+    load_list(0, LENGTH);
+    write_register(LIST_LENGTH, LENGTH);
+    write_register(CTRL, 1);
+    for (int f = 0; f < 5; f++) begin
+      expect_fill(0, f, LENGTH);
+      push_fill(0, f);
+    end
+    wait_core_cycles(300);
+
+    // write in flight, then a read in the first cycle after release
+    fork
+      axil_write(CTRL, 1, response);
+      begin
+        int accepts;
+        accepts = write_accepts;
+        wait (write_accepts != accepts);
+        @(posedge core_clk);
+        #(reset_delay);
+        axil_reset_assert();
+      end
+    join
+    if (!axil_aborted)
+      fail("write cut by an axil reset was answered");
+    wait_core_cycles(16);
+    fork
+      axil_reset_release();
+      axil_read(LIST_LENGTH, data, response);
+    join
+    if (response !== OKAY || data !== LENGTH)
+      fail($sformatf("read in the first cycle after axil reset: %s %h", response_text(response), data));
+    check_register(CTRL, 1);
+    check_fill_count_running();
+
+    // write response held by BREADY low, dropped by the reset
+    response_ready_mode = READY_NEVER;
+    fork
+      axil_write(LIST_LENGTH, LENGTH, response);
+      begin
+        wait (s_axil_bvalid === 1'b1);
+        wait_core_cycles(6);
+        #(reset_delay - drive_delay);
+        axil_reset_assert();
+      end
+    join
+    if (!axil_aborted)
+      fail("held write response survived an axil reset");
+    wait_core_cycles(16);
+    axil_reset_release();
+    response_ready_mode = READY_ALWAYS;
+    wait_core_cycles(40);
+
+    // read in flight, and a reset that meets a write as it is presented
+    fork
+      axil_read(CONFIG, data, response);
+      begin
+        int accepts;
+        accepts = read_accepts;
+        wait (read_accepts != accepts);
+        @(posedge core_clk);
+        @(posedge core_clk);
+        #(reset_delay);
+        axil_reset_assert();
+      end
+    join
+    wait_core_cycles(16);
+    axil_reset_release();
+    fork
+      axil_write(CTRL, 1, response);
+      begin
+        at_axil_drive();
+        #(reset_delay - drive_delay);
+        axil_reset_assert();
+      end
+    join
+    wait_core_cycles(16);
+    fork
+      axil_reset_release();
+      axil_write(LIST_LENGTH, LENGTH, response);
+    join
+    if (response !== OKAY)
+      fail($sformatf("write in the first cycle after axil reset: %s", response_text(response)));
+
+    // the core kept running and kept its registers
+    check_register(CTRL, 1);
+    check_register(LIST_LENGTH, LENGTH);
+    for (int i = 0; i < 8; i++)
+      check_list(i);
+    wait_fills_done();
+    check_counters();
+    check_register(STATUS, 0);
+  endtask
+
+  // RUN: REGISTERS
+  task automatic run_registers();
+    localparam int LENGTH = 64;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0]  response;
+    logic [1:0]  read_response;
+    load_case(0, "random");
+    check_reset_values();
+
+    // CTRL and LIST_LENGTH
+    write_register(CTRL, 32'hFFFF_FFFE);
+    check_register(CTRL, 0);
+    write_register(CTRL, 32'hFFFF_FFFF);
+    check_register(CTRL, 1);
+    check_register(STATUS, DROPPING);
+    write_list(3, 16'h1234, SLVERR);
+    write_register(CTRL, 0, OKAY, 4'h0);
+    check_register(CTRL, 0);
+    wait_idle();
+    write_register(LIST_LENGTH, 256);
+    check_register(LIST_LENGTH, 256);
+    write_register(LIST_LENGTH, 257, SLVERR);
+    write_register(LIST_LENGTH, 32'h1FF, SLVERR);
+    check_register(LIST_LENGTH, 256);
+    write_register(LIST_LENGTH, 255, OKAY, 4'h0);
+    check_register(LIST_LENGTH, 255);
+    write_register(LIST_LENGTH, 0);
+    check_register(LIST_LENGTH, 0);
+
+    // read-only registers
+    write_register(STATUS, 0, SLVERR);
+    write_register(FILL_COUNT, 32'h1234, SLVERR);
+    write_register(DROPPED_FILLS, 32'h1234, SLVERR);
+    write_register(CONFIG, 0, SLVERR);
+    check_reset_values();
+
+    // unmapped addresses
+    check_register(12'h018, 0, SLVERR);
+    check_register(12'h01C, 0, SLVERR);
+    check_register(12'h200, 0, SLVERR);
+    check_register(12'h3FC, 0, SLVERR);
+    check_register(12'h800, 0, SLVERR);
+    check_register(12'hFFC, 0, SLVERR);
+    check_register(12'h002, 0, SLVERR);
+    write_register(12'h018, 1, SLVERR);
+    write_register(12'h800, 1, SLVERR);
+    write_register(12'h001, 1, SLVERR);
+    check_register(CTRL, 0);
+    check_register(LIST_LENGTH, 0);
+
+    // list entries, unused bits and strobes
+    write_register(LIST_BASE, 32'hFFFF_ABCD);
+    check_register(LIST_BASE, 32'h0000_ABCD);
+    write_register(LIST_BASE + 12'h3FC, 32'h0000_8421, OKAY, 4'h1);
+    check_register(LIST_BASE + 12'h3FC, 32'h0000_8421);
+    write_register(LIST_BASE + 12'h004, 32'h0000_7E3F, OKAY, 4'h0);
+    check_register(LIST_BASE + 12'h004, 32'h0000_7E3F);
+
+    // address before data, then data before address
+    at_axil_drive();
+    s_axil_awaddr = LIST_BASE + 12'h008;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = 32'h0000_1111;
+    s_axil_wstrb = 4'hF;
+    wait_core_cycles(10);
+    at_axil_drive();
+    s_axil_wvalid = 1'b1;
+    wait_write_handshake();
+    at_axil_drive();
+    s_axil_wdata = 32'h0000_2222;
+    s_axil_wvalid = 1'b1;
+    s_axil_awaddr = LIST_BASE + 12'h00C;
+    wait_core_cycles(10);
+    at_axil_drive();
+    s_axil_awvalid = 1'b1;
+    wait_write_handshake();
+    check_register(LIST_BASE + 12'h008, 32'h0000_1111);
+    check_register(LIST_BASE + 12'h00C, 32'h0000_2222);
+
+    // read and write presented together: the write goes first
+    fork
+      axil_write(LIST_LENGTH, 33, response);
+      axil_read(LIST_LENGTH, read_data, read_response);
+    join
+    if (response !== OKAY || read_response !== OKAY || read_data !== 33)
+      fail($sformatf("write and read together: %s, %s %h", response_text(response), response_text(read_response), read_data));
+    fork
+      axil_write(LIST_BASE + 12'h010, 32'h0000_0C63, response);
+      axil_read(LIST_BASE + 12'h010, read_data, read_response);
+    join
+    if (response !== OKAY || read_response !== OKAY || read_data !== 32'h0000_0C63)
+      fail($sformatf("list write and read together: %s, %s %h", response_text(response), response_text(read_response), read_data));
+
+    // RUN cleared during a fill: the fill finishes, IDLE rises after its last word, no further fill starts
+    load_list(0, LENGTH);
+    resync_ingest();
+    write_register(LIST_LENGTH, LENGTH);
+    write_register(CTRL, 1);
+    expect_fill(0, 0, LENGTH);
+    push_fill(0, 0);
+    push_beats(0, 1, 0, 255);
+    wait (fill_open);
+    write_register(CTRL, 0);
+    push_beats(0, 1, 255, 1);
+    wait_ingest_idle();
+    wait (open_words >= LENGTH - 1 || !fill_open);
+    if (!fill_open)
+      fail("bench: the fill ended before its output could be stalled");
+    output_ready_mode = READY_NEVER;
+    wait_core_cycles(100);
+    if (!m_axis_tvalid)
+      fail("last word of the fill is not presented");
+    check_register(STATUS, 0);
+    output_ready_mode = READY_ALWAYS;
+    wait_fills_done();
+    wait_idle();
+    wait_core_cycles(600);
+    check_register(STATUS, IDLE);
+    check_counters();
+
+    // RUN set again: the waiting fill runs with the next number
+    expect_fill(0, 1, LENGTH);
+    write_register(CTRL, 1);
+    wait_fills_done();
+    write_register(CTRL, 0);
+    wait_idle();
+    check_counters();
+    check_config();
+  endtask
+
+  // Waits for a write presented by hand to be accepted and answered OKAY.
+  task automatic wait_write_handshake();
+    int accepts;
+    int responses;
+    int waited;
+    accepts = write_accepts;
+    responses = b_count;
+    waited = 0;
+    while (write_accepts == accepts) begin
+      at_axil_drive();
+      waited++;
+      if (waited > AXIL_TIMEOUT) begin
+        fail("write presented by hand never accepted");
+        finish_run();
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    while (b_count == responses) at_axil_drive();
+    if (last_bresp !== OKAY)
+      fail($sformatf("write presented by hand: %s", response_text(last_bresp)));
+  endtask
+
+  // RUN: WORKLOAD
+  // fill_cycles is the largest gap between consecutive TLAST words, and from the first fill's last
+  // beat to its TLAST, while ingest keeps the next fill ready and the output never stalls.
+  longint worst_fill_cycles = 0;
+
+  task automatic measure_fills(input int slot);
+    int tlast_mark;
+    int beat_mark;
+    longint gap;
+    tlast_mark = tlast_log.size();
+    beat_mark = ingest_tlast_log.size();
+    for (int f = 0; f < case_fills[slot]; f++) begin
+      expect_fill(slot, f, 256);
+      push_fill(slot, f);
+    end
+    wait_fills_done();
+    gap = tlast_log[tlast_mark] - ingest_tlast_log[beat_mark];
+    for (int n = tlast_mark + 1; n < tlast_log.size(); n++)
+      if (tlast_log[n] - tlast_log[n - 1] > gap)
+        gap = tlast_log[n] - tlast_log[n - 1];
+    if (gap > worst_fill_cycles)
+      worst_fill_cycles = gap;
+  endtask
+
+  task automatic run_workload();
+    load_case(0, "balanced_shuffled");
+    load_case(1, "balanced_sorted");
+    resync_ingest();
+    load_list(0, 256);
+    write_register(LIST_LENGTH, 256);
+    write_register(CTRL, 1);
+    measure_fills(0);
+    write_register(CTRL, 0);
+    wait_idle();
+
+    load_list(1, 256);
+    write_register(CTRL, 1);
+    measure_fills(1);
+    write_register(CTRL, 0);
+    wait_idle();
+    check_counters();
+
+    $display("FIGURE fill_cycles %0d", worst_fill_cycles);
+    if (worst_fill_cycles > FILL_LIMIT)
+      fail($sformatf("fill_cycles %0d exceeds %0d", worst_fill_cycles, FILL_LIMIT));
+  endtask
+
+  // MAIN
+  initial begin
+    string test_name;
+    test_name = "";
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+      finish_run();
+    end
+    bench_start();
+    case (test_name)
+      "directed":             run_directed();
+      "random":               run_random();
+      "backpressure":         run_backpressure();
+      "lengths":              run_lengths();
+      "framing":              run_framing();
+      "core_reset_ingest":    run_core_reset_ingest();
+      "core_reset_correlate": run_core_reset_correlate();
+      "core_reset_axil":      run_core_reset_axil();
+      "axil_reset":           run_axil_reset();
+      "registers":            run_registers();
+      "workload":             run_workload();
+      default:                fail({"unknown test ", test_name});
+    endcase
+    wait_core_cycles(20);
+    finish_run();
+  end
+
+endmodule
