@@ -40,3 +40,17 @@ from = ["core_rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "the clear outputs of the reset synchronizers sample each reset through two plain flops"
 
+
+# PORT ELECTRICAL AND SHIFT BUDGETS
+# Every port is driven by sg13g2_buf_4 and loaded with 10 fF in both modes, as the SDC sets.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Shift mode runs both clocks at 40 ns, and the functional budgets are kept as fractions of it.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0, 16]
+output_ns = [0, 16]
