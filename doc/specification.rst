@@ -94,10 +94,12 @@ A refused offer stays and is offered again in the next cycle.
 The plan allowed two reads a queue and cycle, but every generator and every lane runs at exactly the peak rate, so a refused offer is a cycle lost for good, and the cycle model shows that two reads cost 250 to 340 cycles a fill and miss 2,360 at every N (runs/cycle_model.rst).
 Three reads a queue and cycle meet it at N = 12 to 24.
 
-Each bank queue holds Q = N entries.
+Each bank queue holds Q entries, the smallest multiple of 3 not below N (Q = N at N = 12 and 24).
+A queue is kept as three interleaved classes by position mod 3, so the up to three reads that it takes in a cycle always go to different classes and each stored entry has a single write bus.
 Because every queued read already owns its pairing entry, every entry is eligible, and each bank issues the oldest entry of its queue every cycle.
 The queues are therefore first-in first-out, and no read can wait for another, so the resolver cannot deadlock.
-The issue choice and the queue update complete in one cycle.
+The accept, the room update and the issue choice complete in one cycle.
+The accepted reads are written into the queues in the next cycle from a copy of the offers, which keeps the write decode off the accept chain, and a read whose queue holds nothing else issues straight from that write stage, so the copy adds no cycle to the issue.
 
 Read data reaches the pairing buffer five cycles after issue, with no stall on the way:
 
@@ -127,7 +129,7 @@ Each read carries its lane, its entry and its role (A, B or both), so the entry 
 A pairing entry stores both words and stays reserved until its lane takes the pair.
 Each lane takes one complete pair a cycle, taking its complete entries in turn, so a lane that owns more slots than the others slows its own generator through its entries and never loses a pair.
 
-A lane forms the two conjugate products of a word pair in one pipeline stage and adds their sum to its slot's accumulator in a single-cycle add in the next, so consecutive pairs of one slot need no bypass.
+A lane forms the conjugate products of the two samples of a word pair in one pipeline stage, adds the two samples' products in the next and adds that sum to its slot's accumulator in a single-cycle add in the third, so consecutive pairs of one slot need no bypass.
 The first pair of a baseline loads the accumulator instead of adding, so no stale sum survives a reset.
 Each slot's accumulator sits behind its own clock gate.
 
@@ -158,8 +160,8 @@ Sizes
      - multiple of 4, 8 to 24
      - slots, lane ownership; set from the trial synthesis
    * - ``QUEUE_DEPTH`` (Q)
-     - N
-     - bank queue depth
+     - N rounded up to a multiple of 3
+     - bank queue depth, three classes of Q/3 entries
    * - ``PAIR_ENTRIES`` (E)
      - 12 a lane (P = 48)
      - an entry is held 9 to 12 cycles on average, so a lane at one pair a cycle keeps 10 to 11 busy (runs/cycle_model.rst)

@@ -13,10 +13,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # Synthesis leaves one tie cell for all constants and about as many buffers as logic
-# cells. Each tied pin gets a tie cell of its own, and the buffers go, because placement
-# buffers by distance instead. Every flop without a reset holds its reset pin on a tie.
-repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
-repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+# cells. The buffers go, because placement buffers by distance instead. Every flop without
+# a reset holds its reset pin on a tie, so a tie cell serves up to eight pins, the kit's
+# fanout limit, and is placed next to them.
+repair_tie_fanout -separation 0 -max_fanout 8 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout -separation 0 -max_fanout 8 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 remove_buffers
 
 # CELL COUNT

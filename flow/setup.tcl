@@ -26,6 +26,12 @@ proc read_constraints {} {
     if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $log warning]} {
         error "constraints $::sdc_file: $warning"
     }
+
+    # The flow leaves scan_en free, so that repair buffers its ten thousand loads and hold
+    # repair sees the shift paths. Sign-off holds it at 0 in the func mode.
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -clock core_clk -max [expr {0.5 * $::core_period}] [get_ports scan_en]
+    set_input_delay -clock core_clk -min 0 [get_ports scan_en]
 }
 
 proc load_stage {name} {

@@ -1,7 +1,7 @@
 // XENG sparse-baseline cross-correlator block.
 module xeng #(
-    parameter int BASELINES_IN_FLIGHT = 16,
-    parameter int QUEUE_DEPTH = BASELINES_IN_FLIGHT,
+    parameter int BASELINES_IN_FLIGHT = 12,
+    parameter int QUEUE_DEPTH = 3 * ((BASELINES_IN_FLIGHT + 2) / 3),
     parameter int PAIR_ENTRIES = 12
 ) (
     // CLOCKS AND RESETS
@@ -242,6 +242,7 @@ module xeng #(
   logic [31:0] offer_address_a;
   logic [31:0] offer_address_b;
   logic [3:0] offer_auto;
+  logic [3:0] offer_double;
   logic [4*ENTRY_BITS-1:0] offer_entry;
   logic [3:0] offer_accept;
   logic [3:0] reserve_valid;
@@ -290,6 +291,7 @@ module xeng #(
       .offer_address_a(offer_address_a),
       .offer_address_b(offer_address_b),
       .offer_auto     (offer_auto),
+      .offer_double   (offer_double),
       .offer_entry    (offer_entry),
       .offer_accept   (offer_accept),
       .reserve_valid  (reserve_valid),
@@ -324,6 +326,7 @@ module xeng #(
       .offer_address_a  (offer_address_a),
       .offer_address_b  (offer_address_b),
       .offer_auto       (offer_auto),
+      .offer_double     (offer_double),
       .offer_entry      (offer_entry),
       .offer_accept     (offer_accept),
       .bank_read_enable (bank_read_enable),

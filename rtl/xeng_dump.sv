@@ -1,6 +1,6 @@
 // Visibility dump in fill order onto the m_axis master.
 module xeng_dump #(
-    parameter int BASELINES_IN_FLIGHT = 16,
+    parameter int BASELINES_IN_FLIGHT = 12,
     localparam int SLOTS = BASELINES_IN_FLIGHT,
     localparam int SLOT_BITS = $clog2(BASELINES_IN_FLIGHT)
 ) (

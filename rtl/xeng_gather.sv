@@ -1,6 +1,6 @@
 // Gather registers and pairing buffer between the eight bank read ports and the four lanes.
 module xeng_gather #(
-    parameter int BASELINES_IN_FLIGHT = 16,
+    parameter int BASELINES_IN_FLIGHT = 12,
     parameter int PAIR_ENTRIES = 12,
     localparam int SLOT_BITS = $clog2(BASELINES_IN_FLIGHT / 4),
     localparam int ENTRY_BITS = $clog2(PAIR_ENTRIES),
@@ -51,24 +51,31 @@ module xeng_gather #(
   end
 
   // GATHER INPUT REGISTER (E4)
-  logic [7:0] input_valid;
+  // The tag is registered decoded, so each pairing-entry half matches with one AND gate.
   logic [31:0] input_data [8];
-  logic [1:0] input_lane [8];
-  logic [ENTRY_BITS-1:0] input_entry [8];
+  logic [3:0] input_lane [8];                        // one-hot, zero when no read
+  logic [PAIR_ENTRIES-1:0] input_entry [8];          // one-hot
   logic [1:0] input_role [8];
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      input_valid <= 8'h00;
-    end else begin
-      input_valid <= tag_valid_e3;
-    end
-  end
-
   for (genvar bank = 0; bank < 8; bank++) begin : g_input
+    logic [1:0] tag_lane;
+    logic [ENTRY_BITS-1:0] tag_entry;
+    logic [1:0] tag_role;
+
+    assign {tag_role, tag_entry, tag_lane} = tag_e3[TAG_BITS*bank+:TAG_BITS];
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        input_lane[bank] <= 4'h0;
+      end else begin
+        input_lane[bank] <= tag_valid_e3[bank] ? (4'(1) << tag_lane) : 4'h0;
+      end
+    end
+
     always_ff @(posedge clk) begin
       input_data[bank] <= bank_read_data[32*bank+:32];
-      {input_role[bank], input_entry[bank], input_lane[bank]} <= tag_e3[TAG_BITS*bank+:TAG_BITS];
+      input_entry[bank] <= PAIR_ENTRIES'(1) << tag_entry;
+      input_role[bank] <= tag_role;
     end
   end
 
@@ -87,18 +94,22 @@ module xeng_gather #(
     for (genvar entry = 0; entry < PAIR_ENTRIES; entry++) begin : g_entry
       for (genvar role = 0; role < 2; role++) begin : g_half
         logic [7:0] match;
-        logic [2:0] source;
+        logic [31:0] selected;
         logic half_clk;
         logic [31:0] word_q;
 
         for (genvar bank = 0; bank < 8; bank++) begin : g_match
-          assign match[bank] = input_valid[bank] & (input_lane[bank] == 2'(lane)) & (input_entry[bank] == ENTRY_BITS'(entry)) & input_role[bank][role];
+          assign match[bank] = input_lane[bank][lane] & input_entry[bank][entry] & input_role[bank][role];
         end
 
-        // At most one bank carries a given half, so the select is a plain OR encoding.
-        assign source[0] = match[1] | match[3] | match[5] | match[7];
-        assign source[1] = match[2] | match[3] | match[6] | match[7];
-        assign source[2] = match[4] | match[5] | match[6] | match[7];
+        // At most one bank carries a given half, so the match bits select the bus directly
+        // as an AND-OR, which maps to fewer cells than an encoded 8-to-1 multiplexer.
+        always_comb begin
+          selected = '0;
+          for (int bank = 0; bank < 8; bank++) begin
+            selected = selected | (match[bank] ? input_data[bank] : 32'h0);
+          end
+        end
 
         xeng_clock_gate u_gate (
             .clk        (clk),
@@ -108,7 +119,7 @@ module xeng_gather #(
         );
 
         always_ff @(posedge half_clk) begin
-          word_q <= input_data[source];
+          word_q <= selected;
         end
 
         assign word[entry][role] = word_q;

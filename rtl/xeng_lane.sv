@@ -1,6 +1,6 @@
 // MAC lane with the conjugate products of a word pair and an accumulator for each slot it owns.
 module xeng_lane #(
-    parameter int BASELINES_IN_FLIGHT = 16,
+    parameter int BASELINES_IN_FLIGHT = 12,
     localparam int LANE_SLOTS = BASELINES_IN_FLIGHT / 4,
     localparam int SLOT_BITS = $clog2(LANE_SLOTS)
 ) (
@@ -76,19 +76,55 @@ module xeng_lane #(
     end
   end
 
+  // SUM OF THE TWO SAMPLES
+  logic sum_valid;
+  logic [SLOT_BITS-1:0] sum_slot;
+  logic signed [18:0] pair_real;
+  logic signed [18:0] pair_imag;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_slot <= product_slot;
+    pair_real <= 19'(product_real[0]) + 19'(product_real[1]);
+    pair_imag <= 19'(product_imag[0]) + 19'(product_imag[1]);
+  end
+
   // ACCUMULATE
   // The first pair of a baseline loads its accumulator, so no sum survives from an earlier
   // baseline or a reset.
   logic [23:0] accumulator_real_q [LANE_SLOTS];
   logic [23:0] accumulator_imag_q [LANE_SLOTS];
   logic [5:0] count [LANE_SLOTS];
+  logic [LANE_SLOTS-1:0] slot_write;
   logic first;
+  logic [23:0] selected_real;
+  logic [23:0] selected_imag;
   logic [23:0] sum_real;
   logic [23:0] sum_imag;
 
-  assign first = count[product_slot] == 6'd0;
-  assign sum_real = (first ? 24'd0 : accumulator_real_q[product_slot]) + 24'(product_real[0]) + 24'(product_real[1]);
-  assign sum_imag = (first ? 24'd0 : accumulator_imag_q[product_slot]) + 24'(product_imag[0]) + 24'(product_imag[1]);
+  always_comb begin
+    first = 1'b0;
+    selected_real = '0;
+    selected_imag = '0;
+    for (int slot = 0; slot < LANE_SLOTS; slot++) begin
+      slot_write[slot] = sum_valid & (sum_slot == SLOT_BITS'(slot));
+      if (sum_slot == SLOT_BITS'(slot)) begin
+        first = count[slot] == 6'd0;
+        selected_real = accumulator_real_q[slot];
+        selected_imag = accumulator_imag_q[slot];
+      end
+    end
+  end
+
+  assign sum_real = first ? 24'(pair_real) : selected_real + 24'(pair_real);
+  assign sum_imag = first ? 24'(pair_imag) : selected_imag + 24'(pair_imag);
 
   for (genvar slot = 0; slot < LANE_SLOTS; slot++) begin : g_slot
     logic write;
@@ -96,7 +132,7 @@ module xeng_lane #(
     logic [23:0] real_q;
     logic [23:0] imag_q;
 
-    assign write = product_valid & (product_slot == SLOT_BITS'(slot));
+    assign write = slot_write[slot];
 
     xeng_clock_gate u_gate (
         .clk        (clk),

@@ -1,6 +1,6 @@
 // Control and status registers behind the core side of the AXI4-Lite handshake.
 module xeng_regs #(
-    parameter int BASELINES_IN_FLIGHT = 16,
+    parameter int BASELINES_IN_FLIGHT = 12,
     parameter int PAIR_ENTRIES = 12
 ) (
     input  logic        clk,

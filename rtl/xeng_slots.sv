@@ -1,7 +1,7 @@
 // Fill sequencing, the slot table and one word-pair generator for each lane.
 module xeng_slots #(
-    parameter int BASELINES_IN_FLIGHT = 16,
-    parameter int QUEUE_DEPTH = BASELINES_IN_FLIGHT,
+    parameter int BASELINES_IN_FLIGHT = 12,
+    parameter int QUEUE_DEPTH = 12,
     parameter int PAIR_ENTRIES = 12,
     localparam int SLOTS = BASELINES_IN_FLIGHT,
     localparam int LANE_SLOTS = BASELINES_IN_FLIGHT / 4,
@@ -39,6 +39,7 @@ module xeng_slots #(
     output logic [31:0]               offer_address_a,
     output logic [31:0]               offer_address_b,
     output logic [3:0]                offer_auto,
+    output logic [3:0]                offer_double,      // A and B reads on one queue
     output logic [4*ENTRY_BITS-1:0]   offer_entry,
     input  logic [3:0]                offer_accept,
 
@@ -258,6 +259,7 @@ module xeng_slots #(
     logic [7:0] address_a_q;
     logic [7:0] address_b_q;
     logic auto_q;
+    logic double_q;
     logic [ENTRY_BITS-1:0] entry_q;
     logic [SLOT_BITS-1:0] slot_q;
 
@@ -330,6 +332,7 @@ module xeng_slots #(
       address_a_q <= {new_half, new_a[4:3], new_pointer};
       address_b_q <= {new_half, new_b[4:3], new_pointer};
       auto_q <= new_a == new_b;
+      double_q <= (new_a[2:0] == new_b[2:0]) & (new_a[4:3] != new_b[4:3]);
       entry_q <= new_entry;
       slot_q <= choice;
     end
@@ -339,6 +342,7 @@ module xeng_slots #(
     assign offer_address_a[8*lane+:8] = address_a_q;
     assign offer_address_b[8*lane+:8] = address_b_q;
     assign offer_auto[lane] = auto_q;
+    assign offer_double[lane] = double_q;
     assign offer_entry[ENTRY_BITS*lane+:ENTRY_BITS] = entry_q;
     assign reserve_entry[ENTRY_BITS*lane+:ENTRY_BITS] = entry_q;
     assign reserve_slot[SLOT_BITS*lane+:SLOT_BITS] = slot_q;
