@@ -293,7 +293,7 @@ Autocorrelations (A = B) are legal entries.
    * - read of LIST[i] at any time
      - OKAY, the stored entry
    * - access cut off by a core reset
-     - SLVERR, read data 0
+     - SLVERR, read data 0; a cut list write leaves its entry with either the old or the new value and every other entry unchanged
 
 Where requests meet
 -------------------
@@ -334,7 +334,7 @@ The flops that pass AXI4-Lite accesses between the domains, and every flop that 
    * - reset
      - effect
    * - ``core_rst_n`` alone
-     - Both buffer halves, the queues, the slots, the pairing buffer, the lanes and the dump are emptied. ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset, so a fill in progress on m_axis ends without TLAST, and the fill sequence number restarts at 0. Registers take their reset values (RUN 0, LIST_LENGTH 0, counters 0). The list contents are kept. Ingest drops beats through the next TLAST after release. The AXI4-Lite slave holds AWREADY, WREADY and ARREADY low during the reset and answers an access that it had already accepted with SLVERR and read data 0
+     - Both buffer halves, the queues, the slots, the pairing buffer, the lanes and the dump are emptied. ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset, so a fill in progress on m_axis ends without TLAST, and the fill sequence number restarts at 0. Registers take their reset values (RUN 0, LIST_LENGTH 0, counters 0). The list contents are kept. Ingest drops beats through the next TLAST after release. The AXI4-Lite slave takes AWREADY, WREADY and ARREADY low within two ``axil_clk`` cycles of the assertion and holds them low until the release, and answers an access that it accepted before they fell with SLVERR and read data 0. The READY flops are cleared through the clear synchronizer, like the handshake flops, because an asynchronous clear could cut an access inside a setup window
    * - ``axil_rst_n`` alone
      - The slave's state is cleared: BVALID and RVALID fall and a response in flight is dropped. All READY outputs are low during the reset. Core registers and the list are not reset. An access that the core had already taken completes in the core, one that it had not is dropped, and neither gets a response
    * - both

@@ -110,14 +110,19 @@ module xeng_tb;
 
   function automatic void fail(input string message);
     error_count++;
-    $display("BENCH FAIL cycle %0d (%0t ns): %s", cycle, $time, message);
+    $display("BENCH FAIL cycle %0d (%0.1f ns): %s", cycle, $realtime, message);
     if (error_count >= ERROR_LIMIT) begin
       $display("BENCH FAIL: stopped after %0d errors", error_count);
       $finish;
     end
   endfunction
 
+  int words_checked = 0;
+  int fills_checked = 0;
+
   task automatic finish_run();
+    $display("checked %0d fills, %0d visibility words, %0d write and %0d read responses",
+             fills_checked, words_checked, b_count, r_count);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -135,6 +140,7 @@ module xeng_tb;
   // TEST VECTORS
   string       cases_root = "tests/cases";
   int          case_fills   [CASE_SLOTS];
+  string       case_names   [CASE_SLOTS];
   logic [15:0] case_list    [CASE_SLOTS * 256];
   logic [127:0] case_samples [CASE_SLOTS * SLOT_BEATS];
   logic [47:0] case_expect  [CASE_SLOTS * SLOT_BEATS];
@@ -146,40 +152,53 @@ module xeng_tb;
     foreach (case_samples[i]) case_samples[i] = '0;
     foreach (case_expect[i]) case_expect[i] = '0;
     foreach (pair_value[i]) pair_value[i] = '0;
+    foreach (sample_real[i]) sample_real[i] = 0;
+    foreach (sample_imag[i]) sample_imag[i] = 0;
   end
 
   function automatic int pair_index(input int slot, input int fill, input int station_a, input int station_b);
     return ((slot * MAX_FILLS + fill) * 32 + station_a) * 32 + station_b;
   endfunction
 
-  function automatic logic [15:0] sample_of(input int slot, input int fill, input int station, input int time_index);
+  // Samples of every station, decoded from the beats once, as (slot, fill, station, time).
+  int sample_real [CASE_SLOTS * MAX_FILLS * 2048];
+  int sample_imag [CASE_SLOTS * MAX_FILLS * 2048];
+
+  function automatic int sample_index(input int slot, input int fill, input int station, input int time_index);
+    return ((slot * MAX_FILLS + fill) * 32 + station) * 64 + time_index;
+  endfunction
+
+  function automatic void decode_samples(input int slot, input int fills);
     logic [127:0] beat;
     logic [31:0]  word;
-    beat = case_samples[slot * SLOT_BEATS + fill * 256 + (time_index / 2) * 8 + station / 4];
-    word = beat[32 * (station % 4) +: 32];
-    return time_index[0] ? word[31:16] : word[15:0];
+    int           station;
+    int           pair;
+    for (int k = 0; k < fills * 256; k++) begin
+      beat = case_samples[slot * SLOT_BEATS + k];
+      pair = (k % 256) / 8;
+      for (int j = 0; j < 4; j++) begin
+        word = beat[32 * j +: 32];
+        station = 4 * (k % 8) + j;
+        sample_real[sample_index(slot, k / 256, station, 2 * pair)] = $signed(word[7:0]);
+        sample_imag[sample_index(slot, k / 256, station, 2 * pair)] = $signed(word[15:8]);
+        sample_real[sample_index(slot, k / 256, station, 2 * pair + 1)] = $signed(word[23:16]);
+        sample_imag[sample_index(slot, k / 256, station, 2 * pair + 1)] = $signed(word[31:24]);
+      end
+    end
   endfunction
 
   function automatic logic [47:0] visibility(input int slot, input int fill, input int station_a, input int station_b);
     int real_sum;
     int imag_sum;
-    int real_a;
-    int imag_a;
-    int real_b;
-    int imag_b;
-    logic [15:0] sample_a;
-    logic [15:0] sample_b;
+    int first_a;
+    int first_b;
     real_sum = 0;
     imag_sum = 0;
+    first_a = sample_index(slot, fill, station_a, 0);
+    first_b = sample_index(slot, fill, station_b, 0);
     for (int t = 0; t < 64; t++) begin
-      sample_a = sample_of(slot, fill, station_a, t);
-      sample_b = sample_of(slot, fill, station_b, t);
-      real_a = $signed(sample_a[7:0]);
-      imag_a = $signed(sample_a[15:8]);
-      real_b = $signed(sample_b[7:0]);
-      imag_b = $signed(sample_b[15:8]);
-      real_sum += real_a * real_b + imag_a * imag_b;
-      imag_sum += imag_a * real_b - real_a * imag_b;
+      real_sum += sample_real[first_a + t] * sample_real[first_b + t] + sample_imag[first_a + t] * sample_imag[first_b + t];
+      imag_sum += sample_imag[first_a + t] * sample_real[first_b + t] - sample_real[first_a + t] * sample_imag[first_b + t];
     end
     return {imag_sum[23:0], real_sum[23:0]};
   endfunction
@@ -199,6 +218,7 @@ module xeng_tb;
     if (handle == 0) begin
       fail({"cannot open ", directory, "/fills.txt"});
       finish_run();
+      return;
     end
     fills = 0;
     void'($fscanf(handle, "%d", fills));
@@ -206,14 +226,17 @@ module xeng_tb;
     if (fills < 1 || fills > MAX_FILLS) begin
       fail($sformatf("%s has %0d fills, the bench takes 1 to %0d", name, fills, MAX_FILLS));
       finish_run();
+      return;
     end
     case_fills[slot] = fills;
+    case_names[slot] = name;
 
     $readmemh({directory, "/list.hex"}, case_list, slot * 256, slot * 256 + 255);
     $readmemh({directory, "/samples.hex"}, case_samples, slot * SLOT_BEATS, slot * SLOT_BEATS + fills * 256 - 1);
     $readmemh({directory, "/expect.hex"}, case_expect, slot * SLOT_BEATS, slot * SLOT_BEATS + fills * 256 - 1);
 
     // one flat loop, since Verilator unrolls short loops with constant bounds
+    decode_samples(slot, fills);
     for (int n = 0; n < fills * 1024; n++)
       pair_value[pair_index(slot, n / 1024, (n / 32) % 32, n % 32)] = visibility(slot, n / 1024, (n / 32) % 32, n % 32);
 
@@ -311,6 +334,7 @@ module xeng_tb;
   int          b_count        = 0;
   int          r_count        = 0;
   int          writes_pending = 0;
+  int          accepts_since_clear = 0;  // since either reset last cleared the handshake
   int          reads_pending  = 0;
   logic [1:0]  last_bresp     = '0;
   logic [1:0]  last_rresp     = '0;
@@ -396,6 +420,10 @@ module xeng_tb;
         writes_pending = 0;
         reads_pending = 0;
       end
+      if (!axil_rst_n || !core_rst_n)
+        accepts_since_clear = 0;
+      else if (aw_fire || ar_fire)
+        accepts_since_clear++;
       b_stalled = s_axil_bvalid && !s_axil_bready && axil_rst_n;
       b_stalled_resp = s_axil_bresp;
       r_stalled = s_axil_rvalid && !s_axil_rready && axil_rst_n;
@@ -535,12 +563,14 @@ module xeng_tb;
     end
 
     open_words++;
+    words_checked++;
     if (open_words == length) begin
       if (!last)
         fail($sformatf("fill %0d: TLAST missing on word %0d of %0d", fills_completed, open_words, length));
       fill_open = 1'b0;
       expected_head++;
       fills_completed++;
+      fills_checked++;
       tlast_log.push_back(cycle);
     end else if (last) begin
       fail($sformatf("fill %0d: TLAST on word %0d of %0d", fills_completed, open_words, length));
@@ -583,23 +613,36 @@ module xeng_tb;
   endfunction
 
   // AXI4-LITE MASTER
-  // One process for each direction serves the requests of the tasks below, so a read and a write can
-  // be presented in the same cycle. Verilator inlines every task at each call, so the handshakes are
-  // kept out of the tasks to hold the generated code to a size that compiles in reasonable time.
-  int          write_requests = 0;
-  int          writes_served  = 0;
-  logic [11:0] write_address  = '0;
-  logic [31:0] write_data     = '0;
-  logic [3:0]  write_strobe   = '0;
-  logic [1:0]  write_response = '0;
-  bit          write_aborted  = 1'b0;
-  int          read_requests  = 0;
-  int          reads_served   = 0;
-  logic [11:0] read_address   = '0;
-  logic [31:0] read_data      = '0;
-  logic [1:0]  read_response  = '0;
-  bit          read_aborted   = 1'b0;
-  bit          axil_aborted   = 1'b0;  // the last access was cut by an axil reset
+  // One process for each direction presents the accesses and checks their responses, so a read and a
+  // write can be presented in the same cycle without fork. The tasks below only post a request and
+  // wait for it, which keeps the code that Verilator inlines at every call small.
+  localparam int CHECK_NONE     = 0;
+  localparam int CHECK_RESPONSE = 1;
+  localparam int CHECK_DATA     = 2;
+
+  int          write_requests    = 0;
+  int          writes_served     = 0;
+  logic [11:0] write_address     = '0;
+  logic [31:0] write_data        = '0;
+  logic [3:0]  write_strobe      = '0;
+  int          write_check       = CHECK_NONE;
+  logic [1:0]  write_expected    = OKAY;
+  logic [1:0]  write_response    = '0;
+  bit          write_aborted     = 1'b0;  // cut by an axil reset, no response
+  int          read_requests     = 0;
+  int          reads_served      = 0;
+  logic [11:0] read_address      = '0;
+  int          read_check        = CHECK_NONE;
+  logic [1:0]  read_expected     = OKAY;
+  logic [31:0] read_expected_data  = '0;
+  logic [31:0] read_other_data   = '0;  // a second value that is also accepted
+  logic [31:0] read_data         = '0;
+  logic [1:0]  read_response     = '0;
+  bit          read_aborted      = 1'b0;
+
+  function automatic string response_text(input logic [1:0] response);
+    return response == OKAY ? "OKAY" : (response == SLVERR ? "SLVERR" : $sformatf("%0d", response));
+  endfunction
 
   always begin
     int accepts;
@@ -610,7 +653,6 @@ module xeng_tb;
     accepts = write_accepts;
     responses = b_count;
     write_aborted = 1'b0;
-    write_response = SLVERR;
     s_axil_awaddr = write_address;
     s_axil_wdata = write_data;
     s_axil_wstrb = write_strobe;
@@ -638,7 +680,10 @@ module xeng_tb;
         finish_run();
       end
     end
-    write_response = last_bresp;
+    write_response = write_aborted ? SLVERR : last_bresp;
+    if (write_check != CHECK_NONE && write_response !== write_expected)
+      fail($sformatf("write %h to %h: %s, expected %s", write_data, write_address, response_text(write_response),
+                     response_text(write_expected)));
     writes_served++;
   end
 
@@ -651,7 +696,6 @@ module xeng_tb;
     accepts = read_accepts;
     responses = r_count;
     read_aborted = 1'b0;
-    read_response = SLVERR;
     s_axil_araddr = read_address;
     s_axil_arvalid = 1'b1;
     waited = 0;
@@ -675,58 +719,60 @@ module xeng_tb;
         finish_run();
       end
     end
-    read_response = last_rresp;
-    read_data = last_rdata;
+    read_response = read_aborted ? SLVERR : last_rresp;
+    read_data = read_aborted ? '0 : last_rdata;
+    if (read_check != CHECK_NONE && read_response !== read_expected)
+      fail($sformatf("read of %h: %s, expected %s", read_address, response_text(read_response),
+                     response_text(read_expected)));
+    else if (read_check == CHECK_DATA && read_data !== read_expected_data && read_data !== read_other_data)
+      fail($sformatf("read of %h: %h, expected %h", read_address, read_data, read_expected_data));
     reads_served++;
   end
 
-  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
-                            input logic [3:0] strobe = 4'hF);
+  task automatic start_write(input logic [11:0] address, input logic [31:0] data, input int check = CHECK_RESPONSE,
+                             input logic [1:0] expected = OKAY, input logic [3:0] strobe = 4'hF);
     write_address = address;
     write_data = data;
     write_strobe = strobe;
+    write_check = check;
+    write_expected = expected;
     write_requests++;
+  endtask
+
+  task automatic end_write();
     wait (writes_served == write_requests);
-    response = write_aborted ? SLVERR : write_response;
-    axil_aborted = write_aborted;
   endtask
 
-  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic start_read(input logic [11:0] address, input int check = CHECK_RESPONSE,
+                            input logic [31:0] expected_data = '0, input logic [1:0] expected = OKAY);
     read_address = address;
+    read_check = check;
+    read_expected = expected;
+    read_expected_data = expected_data;
+    read_other_data = expected_data;
     read_requests++;
-    wait (reads_served == read_requests);
-    data = read_aborted ? '0 : read_data;
-    response = read_aborted ? SLVERR : read_response;
-    axil_aborted = read_aborted;
   endtask
 
-  function automatic string response_text(input logic [1:0] response);
-    return response == OKAY ? "OKAY" : (response == SLVERR ? "SLVERR" : $sformatf("%0d", response));
-  endfunction
+  task automatic end_read();
+    wait (reads_served == read_requests);
+  endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data,
                                 input logic [1:0] expected = OKAY, input logic [3:0] strobe = 4'hF);
-    logic [1:0] response;
-    axil_write(address, data, response, strobe);
-    if (response !== expected)
-      fail($sformatf("write %h to %h: %s, expected %s", data, address, response_text(response), response_text(expected)));
+    start_write(address, data, CHECK_RESPONSE, expected, strobe);
+    end_write();
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
-    logic [1:0] response;
-    axil_read(address, data, response);
-    if (response !== OKAY)
-      fail($sformatf("read of %h: %s", address, response_text(response)));
+    start_read(address);
+    end_read();
+    data = read_data;
   endtask
 
-  task automatic check_register(input logic [11:0] address, input logic [31:0] expected, input logic [1:0] expected_response = OKAY);
-    logic [31:0] data;
-    logic [1:0]  response;
-    axil_read(address, data, response);
-    if (response !== expected_response)
-      fail($sformatf("read of %h: %s, expected %s", address, response_text(response), response_text(expected_response)));
-    else if (data !== expected)
-      fail($sformatf("read of %h: %h, expected %h", address, data, expected));
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
+                                input logic [1:0] expected_response = OKAY);
+    start_read(address, CHECK_DATA, expected, expected_response);
+    end_read();
   endtask
 
   // Registers that follow an event in the core are polled, since the update reaches them a few cycles later.
@@ -751,12 +797,13 @@ module xeng_tb;
   endtask
 
   task automatic check_list(input int index);
-    logic [31:0] data;
-    read_register(LIST_BASE + 12'(4 * index), data);
-    if (!list_known[index])
-      return;
-    if (data !== {16'h0, list_shadow[index]} && data !== {16'h0, list_other[index]})
-      fail($sformatf("LIST[%0d] reads %h, expected %h", index, data, list_shadow[index]));
+    if (list_known[index]) begin
+      start_read(LIST_BASE + 12'(4 * index), CHECK_DATA, {16'h0, list_shadow[index]});
+      read_other_data = {16'h0, list_other[index]};
+    end else begin
+      start_read(LIST_BASE + 12'(4 * index));
+    end
+    end_read();
   endtask
 
   task automatic load_list(input int slot, input int count);
@@ -766,12 +813,14 @@ module xeng_tb;
 
   // FILL_COUNT read while fills complete can lag the scoreboard by one fill.
   task automatic check_fill_count_running();
-    int completed_before;
+    int lowest;
+    int highest;
     logic [31:0] data;
-    completed_before = fills_completed;
+    lowest = fills_completed - 1;
     read_register(FILL_COUNT, data);
-    if (int'(data) < completed_before - 1 || int'(data) > fills_completed + (expected_tail - expected_head))
-      fail($sformatf("FILL_COUNT %0d outside %0d to %0d", data, completed_before - 1, fills_completed));
+    highest = fills_completed + (expected_tail - expected_head);
+    if (int'(data) < lowest || int'(data) > highest)
+      fail($sformatf("FILL_COUNT %0d outside %0d to %0d", data, lowest, highest));
   endtask
 
   task automatic check_config();
@@ -804,6 +853,66 @@ module xeng_tb;
     at_axil_drive();
     axil_rst_n = 1'b1;
   endtask
+
+  // RESET AGENT
+  // Asserts one reset at a set distance from an AXI4-Lite event while the run goes on with the access.
+  localparam int CORE_RESET = 0;
+  localparam int AXIL_RESET = 1;
+
+  localparam int AT_AXIL_EDGE = 0;
+  localparam int AFTER_WRITE  = 1;
+  localparam int AFTER_READ   = 2;
+  localparam int AFTER_BVALID = 3;
+
+  int reset_requests = 0;
+  int resets_served  = 0;
+  int reset_domain   = CORE_RESET;
+  int reset_trigger  = AT_AXIL_EDGE;
+  int reset_offset   = 0;   // core cycles after the edge of the event
+  int reset_hold     = 12;  // core cycles, negative to leave the reset asserted
+  int reset_mark     = 0;
+
+  task automatic arm_reset(input int domain, input int trigger, input int offset, input int hold);
+    reset_domain = domain;
+    reset_trigger = trigger;
+    reset_offset = offset;
+    reset_hold = hold;
+    reset_mark = trigger == AFTER_READ ? read_accepts : write_accepts;
+    reset_requests++;
+  endtask
+
+  task automatic wait_reset_done();
+    wait (resets_served == reset_requests);
+  endtask
+
+  always begin
+    wait (reset_requests != resets_served);
+    if (reset_trigger == AT_AXIL_EDGE) begin
+      @(posedge axil_clk);
+    end else begin
+      if (reset_trigger == AFTER_WRITE)
+        wait (write_accepts != reset_mark);
+      else if (reset_trigger == AFTER_READ)
+        wait (read_accepts != reset_mark);
+      else
+        wait (s_axil_bvalid === 1'b1);
+      @(posedge core_clk);
+    end
+    repeat (reset_offset) @(posedge core_clk);
+    #(reset_delay);
+    if (reset_domain == CORE_RESET)
+      core_reset_assert();
+    else
+      axil_reset_assert();
+    if (reset_hold >= 0) begin
+      wait_core_cycles(reset_hold);
+      if (reset_domain == CORE_RESET)
+        core_reset_release();
+      else
+        axil_reset_release();
+    end
+    resets_served++;
+  end
 
   // After a core reset ingest drops beats through the next TLAST, so a single TLAST beat resynchronizes it.
   task automatic resync_ingest();
@@ -854,8 +963,6 @@ module xeng_tb;
     check_register(DROPPED_FILLS, 32'(dropped_expected % 65536));
   endtask
 
-  // Waits until the fill with the given number has started, seen by its first word or, for
-  // an empty fill, by FILL_COUNT.
   task automatic wait_fill_started(input int fill_number, input int length);
     int waited;
     logic [31:0] data;
@@ -914,7 +1021,6 @@ module xeng_tb;
 
   // RUN: DIRECTED
   task automatic run_directed();
-    load_case(0, "directed");
     check_reset_values();
     resync_ingest();
     load_list(0, 256);
@@ -934,7 +1040,6 @@ module xeng_tb;
 
   // RUN: RANDOM
   task automatic run_random();
-    load_case(0, "random");
     resync_ingest();
     load_list(0, 256);
     ingest_mode = READY_RANDOM;
@@ -951,31 +1056,39 @@ module xeng_tb;
   endtask
 
   // RUN: BACKPRESSURE
-  bit traffic_stop = 1'b0;
-
   // Register and list accesses with known outcomes while the core runs with RUN set.
-  task automatic axil_traffic(input int length);
+  bit traffic_on     = 1'b0;
+  bit traffic_busy   = 1'b0;
+  int traffic_length = 1;
+
+  always begin
     int index;
-    while (!traffic_stop) begin
-      index = $urandom_range(length - 1);
-      case ($urandom_range(5))
-        0: check_list(index);
-        1: check_register(LIST_LENGTH, 32'(length));
-        2: check_register(CTRL, 1);
-        3: write_register(LIST_LENGTH, 32'(length));
-        4: write_list(index, ~list_shadow[index], SLVERR);
-        default: check_fill_count_running();
-      endcase
-    end
+    wait (traffic_on);
+    traffic_busy = 1'b1;
+    index = $urandom_range(traffic_length - 1);
+    case ($urandom_range(5))
+      0: check_list(index);
+      1: check_register(LIST_LENGTH, 32'(traffic_length));
+      2: check_register(CTRL, 1);
+      3: write_register(LIST_LENGTH, 32'(traffic_length));
+      4: write_list(index, ~list_shadow[index], SLVERR);
+      default: check_fill_count_running();
+    endcase
+    traffic_busy = 1'b0;
+  end
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    wait (!traffic_busy);
   endtask
 
   task automatic run_backpressure();
     localparam int LENGTH = 96;
-    load_case(0, "random");
     resync_ingest();
     load_list(0, LENGTH);
     write_register(LIST_LENGTH, LENGTH);
     write_register(CTRL, 1);
+    traffic_length = LENGTH;
 
     // every-cycle toggling
     ingest_mode = READY_TOGGLE;
@@ -985,14 +1098,9 @@ module xeng_tb;
       expect_fill(0, f, LENGTH);
       push_fill(0, f);
     end
-    traffic_stop = 1'b0;
-    fork
-      axil_traffic(LENGTH);
-      begin
-        wait_fills_done();
-        traffic_stop = 1'b1;
-      end
-    join
+    traffic_on = 1'b1;
+    wait_fills_done();
+    stop_traffic();
 
     // random, with the output mostly stalled so that the whole pipeline backs up
     ingest_mode = READY_RANDOM;
@@ -1003,14 +1111,9 @@ module xeng_tb;
       expect_fill(0, f, LENGTH);
       push_fill(0, f);
     end
-    traffic_stop = 1'b0;
-    fork
-      axil_traffic(LENGTH);
-      begin
-        wait_fills_done();
-        traffic_stop = 1'b1;
-      end
-    join
+    traffic_on = 1'b1;
+    wait_fills_done();
+    stop_traffic();
 
     // long stall, then release
     ingest_mode = READY_ALWAYS;
@@ -1024,11 +1127,12 @@ module xeng_tb;
     output_ready_mode = READY_ALWAYS;
     wait_fills_done();
     check_counters();
+    for (int i = 0; i < LENGTH; i++)
+      check_list(i);
   endtask
 
   // RUN: LENGTHS
   task automatic run_lengths();
-    load_case(0, "random");
     resync_ingest();
     load_list(0, 256);
     plan_fill[0] = 0;
@@ -1040,8 +1144,10 @@ module xeng_tb;
     plan_fill[3] = 3;
     plan_length[3] = 1;
     plan_fill[4] = 4;
-    plan_length[4] = 16;
-    run_plan(0, 5);
+    plan_length[4] = 5;
+    plan_fill[5] = 5;
+    plan_length[5] = 16;
+    run_plan(0, 6);
     check_counters();
     write_register(CTRL, 0);
     wait_idle();
@@ -1050,20 +1156,22 @@ module xeng_tb;
   // RUN: FRAMING
   task automatic run_framing();
     localparam int LENGTH = 40;
-    load_case(0, "random");
     resync_ingest();
     load_list(0, LENGTH);
     write_register(LIST_LENGTH, LENGTH);
     write_register(CTRL, 1);
 
-    // TLAST early on beat 99, then on beat 200, each followed at once by a good fill
+    // TLAST early on beats 99, 200 and 0, each followed at once by a good fill
     push_beats(0, 0, 0, 100, 99);
     expect_fill(0, 1, LENGTH);
     push_fill(0, 1);
     push_beats(0, 2, 0, 201, 200);
     expect_fill(0, 3, LENGTH);
     push_fill(0, 3);
-    dropped_expected += 2;
+    push_beats(0, 4, 0, 1, 0);
+    expect_fill(0, 5, LENGTH);
+    push_fill(0, 5);
+    dropped_expected += 3;
     wait_ingest_idle();
     wait_fills_done();
     wait_register(DROPPED_FILLS, 32'hFFFF_FFFF, dropped_expected);
@@ -1092,8 +1200,6 @@ module xeng_tb;
   task automatic run_core_reset_ingest();
     localparam int LENGTH = 64;
     int target;
-    logic [1:0] response;
-    load_case(0, "random");
     resync_ingest();
     load_list(0, LENGTH);
     write_register(LIST_LENGTH, LENGTH);
@@ -1113,12 +1219,9 @@ module xeng_tb;
     wait_core_cycles(12);
 
     // beat 101 and a register write in the first cycle after release
-    fork
-      core_reset_release();
-      axil_write(LIST_LENGTH, LENGTH, response);
-    join
-    if (response !== OKAY)
-      fail($sformatf("write in the first cycle after core reset: %s", response_text(response)));
+    start_write(LIST_LENGTH, LENGTH);
+    core_reset_release();
+    end_write();
     check_register(STATUS, IDLE | DROPPING);
     check_register(LIST_LENGTH, LENGTH);
     check_register(CTRL, 0);
@@ -1141,7 +1244,6 @@ module xeng_tb;
 
   // RUN: CORE RESET DURING CORRELATION
   task automatic run_core_reset_correlate();
-    load_case(0, "random");
     resync_ingest();
     load_list(0, 256);
     write_register(LIST_LENGTH, 256);
@@ -1161,10 +1263,12 @@ module xeng_tb;
     #(reset_delay - drive_delay);
     core_reset_assert();
     wait_core_cycles(12);
+
+    // a register read in the first cycle after release, then no word until new fills are loaded
+    start_read(CTRL, CHECK_DATA, 0);
     core_reset_release();
     output_ready_mode = READY_ALWAYS;
-
-    // no word may follow until new fills are loaded
+    end_read();
     wait_core_cycles(200);
     write_register(LIST_LENGTH, 256);
     write_register(CTRL, 1);
@@ -1179,86 +1283,82 @@ module xeng_tb;
   endtask
 
   // RUN: CORE RESET DURING AXI4-LITE ACCESSES
-  // Resets an access d core cycles after the edge that accepted it. At d = 0 the core cannot have
-  // served it yet, so SLVERR is required. Later it may have completed, and then OKAY is allowed.
-  task automatic reset_after_accept(input int delay_cycles, input bit is_write);
+  // Waits for a write presented by hand to be accepted and answered OKAY.
+  task automatic wait_write_handshake();
     int accepts;
-    accepts = is_write ? write_accepts : read_accepts;
-    wait ((is_write ? write_accepts : read_accepts) != accepts);
-    @(posedge core_clk);
-    repeat (delay_cycles) @(posedge core_clk);
-    #(reset_delay);
-    core_reset_assert();
-    wait_core_cycles(12);
-    core_reset_release();
+    int responses;
+    int waited;
+    accepts = write_accepts;
+    responses = b_count;
+    waited = 0;
+    while (write_accepts == accepts) begin
+      at_axil_drive();
+      waited++;
+      if (waited > AXIL_TIMEOUT) begin
+        fail("write presented by hand never accepted");
+        finish_run();
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    while (b_count == responses) at_axil_drive();
+    if (last_bresp !== OKAY)
+      fail($sformatf("write presented by hand: %s", response_text(last_bresp)));
   endtask
 
+  // An access is cut d core cycles after the edge that accepted it. At d = 0 the core cannot have
+  // served it yet, so SLVERR is required. Later it may have completed, and then OKAY is allowed.
   task automatic run_core_reset_axil();
     int index;
     logic [15:0] entry;
-    logic [31:0] data;
-    logic [1:0]  response;
-    load_case(0, "random");
     load_list(0, 256);
 
     // list writes cut at different distances from their acceptance
     for (int d = 0; d < 6; d++) begin
       index = 17 + 37 * d;
       entry = ~list_shadow[index];
-      fork
-        axil_write(LIST_BASE + 12'(4 * index), {16'h0, entry}, response);
-        reset_after_accept(d, 1'b1);
-      join
-      if (d == 0 && response !== SLVERR)
-        fail($sformatf("list write cut by a core reset: %s, expected SLVERR", response_text(response)));
+      arm_reset(CORE_RESET, AFTER_WRITE, d, 12);
+      start_write(LIST_BASE + 12'(4 * index), {16'h0, entry}, CHECK_NONE);
+      end_write();
+      wait_reset_done();
+      if (d == 0 && write_response !== SLVERR)
+        fail($sformatf("list write cut by a core reset: %s, expected SLVERR", response_text(write_response)));
       list_other[index] = entry;
-      if (response == OKAY)
+      if (write_response == OKAY)
         list_shadow[index] = entry;
       check_list(index);
     end
 
     // register write, register read and list read cut
-    fork
-      axil_write(LIST_LENGTH, 77, response);
-      reset_after_accept(0, 1'b1);
-    join
-    if (response !== SLVERR)
-      fail($sformatf("register write cut by a core reset: %s, expected SLVERR", response_text(response)));
-    fork
-      axil_write(CTRL, 1, response);
-      reset_after_accept(0, 1'b1);
-    join
-    if (response !== SLVERR)
-      fail($sformatf("CTRL write cut by a core reset: %s, expected SLVERR", response_text(response)));
-    fork
-      axil_read(CONFIG, data, response);
-      reset_after_accept(0, 1'b0);
-    join
-    if (response !== SLVERR)
-      fail($sformatf("register read cut by a core reset: %s, expected SLVERR", response_text(response)));
+    arm_reset(CORE_RESET, AFTER_WRITE, 0, 12);
+    start_write(LIST_LENGTH, 77, CHECK_RESPONSE, SLVERR);
+    end_write();
+    wait_reset_done();
+    arm_reset(CORE_RESET, AFTER_WRITE, 0, 12);
+    start_write(CTRL, 1, CHECK_RESPONSE, SLVERR);
+    end_write();
+    wait_reset_done();
+    arm_reset(CORE_RESET, AFTER_READ, 0, 12);
+    start_read(CONFIG, CHECK_DATA, 0, SLVERR);
+    end_read();
+    wait_reset_done();
+    arm_reset(CORE_RESET, AFTER_READ, 0, 12);
+    start_read(LIST_BASE + 12'(4 * 9), CHECK_DATA, 0, SLVERR);
+    end_read();
+    wait_reset_done();
 
     // list read presented during a core reset, then one in the first cycle after release
     core_reset_assert();
-    fork
-      begin
-        wait_core_cycles(16);
-        core_reset_release();
-      end
-      begin
-        wait_core_cycles(10);
-        axil_read(LIST_BASE + 12'(4 * 5), data, response);
-      end
-    join
-    if (response !== OKAY || data !== {16'h0, list_shadow[5]})
-      fail($sformatf("list read presented during core reset: %s %h", response_text(response), data));
+    wait_core_cycles(10);
+    start_read(LIST_BASE + 12'(4 * 5), CHECK_DATA, {16'h0, list_shadow[5]});
+    wait_core_cycles(6);
+    core_reset_release();
+    end_read();
     core_reset_assert();
     wait_core_cycles(12);
-    fork
-      core_reset_release();
-      axil_read(LIST_BASE + 12'(4 * 6), data, response);
-    join
-    if (response !== OKAY || data !== {16'h0, list_shadow[6]})
-      fail($sformatf("list read in the first cycle after core reset: %s %h", response_text(response), data));
+    start_read(LIST_BASE + 12'(4 * 6), CHECK_DATA, {16'h0, list_shadow[6]});
+    core_reset_release();
+    end_read();
     check_reset_values();
 
     // write address alone across a core reset, data in the first cycle after release
@@ -1272,13 +1372,8 @@ module xeng_tb;
     wait_core_cycles(8);
     core_reset_assert();
     wait_core_cycles(12);
-    fork
-      core_reset_release();
-      begin
-        at_axil_drive();
-        s_axil_wvalid = 1'b1;
-      end
-    join
+    core_reset_release();
+    s_axil_wvalid = 1'b1;
     wait_write_handshake();
     list_shadow[index] = entry;
     list_other[index] = entry;
@@ -1295,9 +1390,6 @@ module xeng_tb;
   // RUN: AXIL RESET
   task automatic run_axil_reset();
     localparam int LENGTH = 48;
-    logic [31:0] data;
-    logic [1:0]  response;
-    load_case(0, "random");
     resync_ingest();
     load_list(0, LENGTH);
     write_register(LIST_LENGTH, LENGTH);
@@ -1309,77 +1401,49 @@ module xeng_tb;
     wait_core_cycles(300);
 
     // write in flight, then a read in the first cycle after release
-    fork
-      axil_write(CTRL, 1, response);
-      begin
-        int accepts;
-        accepts = write_accepts;
-        wait (write_accepts != accepts);
-        @(posedge core_clk);
-        #(reset_delay);
-        axil_reset_assert();
-      end
-    join
-    if (!axil_aborted)
+    arm_reset(AXIL_RESET, AFTER_WRITE, 0, -1);
+    start_write(CTRL, 1, CHECK_NONE);
+    end_write();
+    wait_reset_done();
+    if (!write_aborted)
       fail("write cut by an axil reset was answered");
     wait_core_cycles(16);
-    fork
-      axil_reset_release();
-      axil_read(LIST_LENGTH, data, response);
-    join
-    if (response !== OKAY || data !== LENGTH)
-      fail($sformatf("read in the first cycle after axil reset: %s %h", response_text(response), data));
+    start_read(LIST_LENGTH, CHECK_DATA, LENGTH);
+    axil_reset_release();
+    end_read();
     check_register(CTRL, 1);
     check_fill_count_running();
 
     // write response held by BREADY low, dropped by the reset
     response_ready_mode = READY_NEVER;
-    fork
-      axil_write(LIST_LENGTH, LENGTH, response);
-      begin
-        wait (s_axil_bvalid === 1'b1);
-        wait_core_cycles(6);
-        #(reset_delay - drive_delay);
-        axil_reset_assert();
-      end
-    join
-    if (!axil_aborted)
+    arm_reset(AXIL_RESET, AFTER_BVALID, 6, -1);
+    start_write(LIST_LENGTH, LENGTH, CHECK_NONE);
+    end_write();
+    wait_reset_done();
+    if (!write_aborted)
       fail("held write response survived an axil reset");
     wait_core_cycles(16);
     axil_reset_release();
     response_ready_mode = READY_ALWAYS;
     wait_core_cycles(40);
 
-    // read in flight, and a reset that meets a write as it is presented
-    fork
-      axil_read(CONFIG, data, response);
-      begin
-        int accepts;
-        accepts = read_accepts;
-        wait (read_accepts != accepts);
-        @(posedge core_clk);
-        @(posedge core_clk);
-        #(reset_delay);
-        axil_reset_assert();
-      end
-    join
+    // read in flight
+    arm_reset(AXIL_RESET, AFTER_READ, 1, 16);
+    start_read(CONFIG, CHECK_NONE);
+    end_read();
+    wait_reset_done();
+    if (!read_aborted)
+      fail("read cut by an axil reset was answered");
+
+    // a reset that meets a write as it is presented, then a write in the first cycle after release
+    arm_reset(AXIL_RESET, AT_AXIL_EDGE, 0, -1);
+    start_write(CTRL, 1, CHECK_NONE);
+    end_write();
+    wait_reset_done();
     wait_core_cycles(16);
+    start_write(LIST_LENGTH, LENGTH);
     axil_reset_release();
-    fork
-      axil_write(CTRL, 1, response);
-      begin
-        at_axil_drive();
-        #(reset_delay - drive_delay);
-        axil_reset_assert();
-      end
-    join
-    wait_core_cycles(16);
-    fork
-      axil_reset_release();
-      axil_write(LIST_LENGTH, LENGTH, response);
-    join
-    if (response !== OKAY)
-      fail($sformatf("write in the first cycle after axil reset: %s", response_text(response)));
+    end_write();
 
     // the core kept running and kept its registers
     check_register(CTRL, 1);
@@ -1389,32 +1453,57 @@ module xeng_tb;
     wait_fills_done();
     check_counters();
     check_register(STATUS, 0);
+
+    // A list write refused while not IDLE is the last request before an axil reset, and the core is
+    // IDLE when the reset comes. The count of accesses is made odd, so that a core side that kept its
+    // handshake state would see a new request and write the entry.
+    write_register(CTRL, 0);
+    wait_idle();
+    write_list(40, 16'h0A0A);
+    write_register(CTRL, 1);
+    expect_fill(0, 5, LENGTH);
+    push_fill(0, 5);
+    output_ready_mode = READY_NEVER;
+    wait (m_axis_tvalid === 1'b1);
+    write_register(CTRL, 0);
+    if (accepts_since_clear % 2 == 1)
+      check_register(CTRL, 0);
+    write_list(40, 16'h5555, SLVERR);
+    output_ready_mode = READY_ALWAYS;
+    wait_fills_done();
+    wait_core_cycles(100);
+    axil_reset_assert();
+    wait_core_cycles(16);
+    axil_reset_release();
+    wait_core_cycles(20);
+    check_list(40);
+    check_register(STATUS, IDLE);
   endtask
 
   // RUN: REGISTERS
   task automatic run_registers();
     localparam int LENGTH = 64;
-    logic [31:0] data;
-    logic [31:0] read_data;
-    logic [1:0]  response;
-    logic [1:0]  read_response;
-    load_case(0, "random");
     check_reset_values();
 
-    // CTRL and LIST_LENGTH
+    // CTRL, and a list write while not IDLE
+    write_list(3, 16'h0F0F);
     write_register(CTRL, 32'hFFFF_FFFE);
     check_register(CTRL, 0);
     write_register(CTRL, 32'hFFFF_FFFF);
     check_register(CTRL, 1);
     check_register(STATUS, DROPPING);
     write_list(3, 16'h1234, SLVERR);
+    check_list(3);
     write_register(CTRL, 0, OKAY, 4'h0);
     check_register(CTRL, 0);
     wait_idle();
+
+    // LIST_LENGTH compares all 32 bits with 256
     write_register(LIST_LENGTH, 256);
     check_register(LIST_LENGTH, 256);
     write_register(LIST_LENGTH, 257, SLVERR);
     write_register(LIST_LENGTH, 32'h1FF, SLVERR);
+    write_register(LIST_LENGTH, 32'h0001_0000, SLVERR);
     check_register(LIST_LENGTH, 256);
     write_register(LIST_LENGTH, 255, OKAY, 4'h0);
     check_register(LIST_LENGTH, 255);
@@ -1436,9 +1525,11 @@ module xeng_tb;
     check_register(12'h800, 0, SLVERR);
     check_register(12'hFFC, 0, SLVERR);
     check_register(12'h002, 0, SLVERR);
+    check_register(12'h402, 0, SLVERR);
     write_register(12'h018, 1, SLVERR);
     write_register(12'h800, 1, SLVERR);
     write_register(12'h001, 1, SLVERR);
+    write_register(12'h405, 1, SLVERR);
     check_register(CTRL, 0);
     check_register(LIST_LENGTH, 0);
 
@@ -1472,18 +1563,14 @@ module xeng_tb;
     check_register(LIST_BASE + 12'h00C, 32'h0000_2222);
 
     // read and write presented together: the write goes first
-    fork
-      axil_write(LIST_LENGTH, 33, response);
-      axil_read(LIST_LENGTH, read_data, read_response);
-    join
-    if (response !== OKAY || read_response !== OKAY || read_data !== 33)
-      fail($sformatf("write and read together: %s, %s %h", response_text(response), response_text(read_response), read_data));
-    fork
-      axil_write(LIST_BASE + 12'h010, 32'h0000_0C63, response);
-      axil_read(LIST_BASE + 12'h010, read_data, read_response);
-    join
-    if (response !== OKAY || read_response !== OKAY || read_data !== 32'h0000_0C63)
-      fail($sformatf("list write and read together: %s, %s %h", response_text(response), response_text(read_response), read_data));
+    start_write(LIST_LENGTH, 33);
+    start_read(LIST_LENGTH, CHECK_DATA, 33);
+    end_write();
+    end_read();
+    start_write(LIST_BASE + 12'h010, 32'h0000_0C63);
+    start_read(LIST_BASE + 12'h010, CHECK_DATA, 32'h0000_0C63);
+    end_write();
+    end_read();
 
     // RUN cleared during a fill: the fill finishes, IDLE rises after its last word, no further fill starts
     load_list(0, LENGTH);
@@ -1522,38 +1609,15 @@ module xeng_tb;
     check_config();
   endtask
 
-  // Waits for a write presented by hand to be accepted and answered OKAY.
-  task automatic wait_write_handshake();
-    int accepts;
-    int responses;
-    int waited;
-    accepts = write_accepts;
-    responses = b_count;
-    waited = 0;
-    while (write_accepts == accepts) begin
-      at_axil_drive();
-      waited++;
-      if (waited > AXIL_TIMEOUT) begin
-        fail("write presented by hand never accepted");
-        finish_run();
-      end
-    end
-    s_axil_awvalid = 1'b0;
-    s_axil_wvalid = 1'b0;
-    while (b_count == responses) at_axil_drive();
-    if (last_bresp !== OKAY)
-      fail($sformatf("write presented by hand: %s", response_text(last_bresp)));
-  endtask
-
   // RUN: WORKLOAD
-  // fill_cycles is the largest gap between consecutive TLAST words, and from the first fill's last
-  // beat to its TLAST, while ingest keeps the next fill ready and the output never stalls.
+  // Every fill of a case is queued at once, so ingest always has the next fill ready.
   longint worst_fill_cycles = 0;
 
   task automatic measure_fills(input int slot);
     int tlast_mark;
     int beat_mark;
     longint gap;
+    string gaps;
     tlast_mark = tlast_log.size();
     beat_mark = ingest_tlast_log.size();
     for (int f = 0; f < case_fills[slot]; f++) begin
@@ -1562,16 +1626,18 @@ module xeng_tb;
     end
     wait_fills_done();
     gap = tlast_log[tlast_mark] - ingest_tlast_log[beat_mark];
-    for (int n = tlast_mark + 1; n < tlast_log.size(); n++)
+    gaps = $sformatf("%0d", gap);
+    for (int n = tlast_mark + 1; n < tlast_log.size(); n++) begin
+      gaps = {gaps, $sformatf(" %0d", tlast_log[n] - tlast_log[n - 1])};
       if (tlast_log[n] - tlast_log[n - 1] > gap)
         gap = tlast_log[n] - tlast_log[n - 1];
+    end
+    $display("fill cycles with %s: %s", case_names[slot], gaps);
     if (gap > worst_fill_cycles)
       worst_fill_cycles = gap;
   endtask
 
   task automatic run_workload();
-    load_case(0, "balanced_shuffled");
-    load_case(1, "balanced_sorted");
     resync_ingest();
     load_list(0, 256);
     write_register(LIST_LENGTH, 256);
@@ -1593,30 +1659,108 @@ module xeng_tb;
   endtask
 
   // MAIN
+  // Each run has its own process, so that no generated function holds more than one run.
+  string run_names [11] = '{"directed", "random", "backpressure", "lengths", "framing", "core_reset_ingest", "core_reset_correlate", "core_reset_axil", "axil_reset", "registers", "workload"};
+  int    run_number = -1;
+  bit    run_done   = 1'b0;
+
+  initial begin
+    wait (run_number == 0);
+    run_directed();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 1);
+    run_random();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 2);
+    run_backpressure();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 3);
+    run_lengths();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 4);
+    run_framing();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 5);
+    run_core_reset_ingest();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 6);
+    run_core_reset_correlate();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 7);
+    run_core_reset_axil();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 8);
+    run_axil_reset();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 9);
+    run_registers();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 10);
+    run_workload();
+    run_done = 1'b1;
+  end
+
   initial begin
     string test_name;
+    string run_cases [$];
+    int    test_number;
     test_name = "";
-    if (!$value$plusargs("test=%s", test_name)) begin
-      fail("no +test=NAME given");
+    test_number = -1;
+    void'($value$plusargs("test=%s", test_name));
+    foreach (run_names[n])
+      if (run_names[n] == test_name)
+        test_number = n;
+    if (test_number < 0) begin
+      fail({"missing or unknown +test=NAME: ", test_name});
+      finish_run();
+    end else begin
+      case (test_name)
+        "directed": run_cases.push_back("directed");
+        "workload": begin
+          run_cases.push_back("balanced_shuffled");
+          run_cases.push_back("balanced_sorted");
+        end
+        default:    run_cases.push_back("random");
+      endcase
+      foreach (run_cases[slot])
+        load_case(slot, run_cases[slot]);
+
+      bench_start();
+      run_number = test_number;
+      wait (run_done);
+      wait_core_cycles(20);
       finish_run();
     end
-    bench_start();
-    case (test_name)
-      "directed":             run_directed();
-      "random":               run_random();
-      "backpressure":         run_backpressure();
-      "lengths":              run_lengths();
-      "framing":              run_framing();
-      "core_reset_ingest":    run_core_reset_ingest();
-      "core_reset_correlate": run_core_reset_correlate();
-      "core_reset_axil":      run_core_reset_axil();
-      "axil_reset":           run_axil_reset();
-      "registers":            run_registers();
-      "workload":             run_workload();
-      default:                fail({"unknown test ", test_name});
-    endcase
-    wait_core_cycles(20);
-    finish_run();
   end
 
 endmodule
