@@ -96,7 +96,7 @@ check-floorplan: $(BUILD)/global_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # VERIFICATION
-.PHONY: test model-test check-clears signoff-design signoff-early
+.PHONY: test model-test check-clears signoff-function signoff-early cell-count
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -111,10 +111,18 @@ check-clears:
 		echo "check_clears passed a bad input"; exit 1; fi
 	@echo "check_clears: passes on rtl/, fails on the patched copy"
 
-signoff-design:
-	signoff run signoff/xeng.toml --only lock,design
+# Each sign-off run empties its own folder, so every target has one.
+signoff-function:
+	signoff run signoff/xeng.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 signoff-early: $(BUILD)/global_place.odb
-	signoff run signoff/xeng.toml --early $(BUILD)/global_place.odb
+	signoff run signoff/xeng.toml --early $(BUILD)/global_place.odb --out build/signoff/early
 
-test: model-test check-clears signoff-design flow-ci signoff-early
+cell-count:
+	REPORT=build/checks/cells_by_unit.txt yosys -q -c scripts/count_cells.tcl
+
+# The bench and mutants run beside the flow, which takes four threads.
+test:
+	$(MAKE) model-test check-clears
+	$(MAKE) -j 2 signoff-function flow-ci
+	$(MAKE) signoff-early

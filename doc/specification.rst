@@ -88,7 +88,8 @@ An offer carries a pairing entry of its lane, reserved when the offer is made, s
 The resolver puts the A read of an offered pair into bank queue (A + p) mod 8 and the B read into queue (B + p) mod 8 in the same cycle, or neither.
 An autocorrelation word (A = B) needs one read, which serves both operands.
 The four offers are taken in lane order starting from a lane that rotates each cycle.
-An offer is accepted when each queue that it targets has room for its reads after the reads already accepted in that cycle, and no queue takes more than three reads in one cycle.
+An offer is accepted when each queue that it targets has room for its reads after the reads of every offer before it in that order, accepted or not, and no queue takes more than three reads in one cycle.
+Counting the refused offers too makes the four checks independent of each other, so they are made side by side instead of in a chain of four, at a cost of about 15 to 60 cycles a fill in the cycle model.
 Room is counted from the queue's occupancy at the start of the cycle.
 A refused offer stays and is offered again in the next cycle.
 The plan allowed two reads a queue and cycle, but every generator and every lane runs at exactly the peak rate, so a refused offer is a cycle lost for good, and the cycle model shows that two reads cost 250 to 340 cycles a fill and miss 2,360 at every N (runs/cycle_model.rst).
@@ -129,7 +130,9 @@ Each read carries its lane, its entry and its role (A, B or both), so the entry 
 A pairing entry stores both words and stays reserved until its lane takes the pair.
 Each lane takes one complete pair a cycle, taking its complete entries in turn, so a lane that owns more slots than the others slows its own generator through its entries and never loses a pair.
 
-A lane forms the conjugate products of the two samples of a word pair in one pipeline stage, adds the two samples' products in the next and adds that sum to its slot's accumulator in a single-cycle add in the third, so consecutive pairs of one slot need no bypass.
+A lane forms the four 8 x 8 products of each of the pair's two samples in one pipeline stage, the conjugate product of the pair (a 19-bit real and imaginary sum) in the next, and adds it to its slot's accumulator in a single-cycle add in the third, so consecutive pairs of one slot need no bypass.
+Each accumulator is held as a 12-bit low half, a 12-bit high half and the carry out of the low half's last add, which the high half takes in at the slot's next add, so the add in that cycle is 12 bits long.
+The accumulator's value is {high + carry, low}, which the dump reads once the slot's 32 pairs are in.
 The first pair of a baseline loads the accumulator instead of adding, so no stale sum survives a reset.
 Each slot's accumulator sits behind its own clock gate.
 

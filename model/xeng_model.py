@@ -404,9 +404,11 @@ def simulate(entries, length, fills, slots=16, queue_depth=None, pair_entries=12
             fits = all(accepted[bank] + count <= inserts_per_queue
                        and occupancy[bank] + accepted[bank] + count <= queue_depth
                        for bank, count in need.items())
+            # Every offer takes its reads off the room of the offers after it, accepted or
+            # not, so that the RTL can check the four offers side by side.
+            for bank, count in need.items():
+                accepted[bank] += count
             if fits:
-                for bank, count in need.items():
-                    accepted[bank] += count
                 slot_index, pair, entry_index, _ = offer[lane]
                 for bank, role, station in reads:
                     queued[bank].append((lane, entry_index, role, slot_index, station, pair))

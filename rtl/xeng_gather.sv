@@ -86,7 +86,6 @@ module xeng_gather #(
     logic [SLOT_BITS-1:0] entry_slot [PAIR_ENTRIES];
     logic [PAIR_ENTRIES-1:0] complete;
     logic [PAIR_ENTRIES-1:0] taken;
-    logic [ENTRY_BITS-1:0] last_entry;
     logic [ENTRY_BITS-1:0] choice;
     logic take_valid;
     logic [ENTRY_BITS-1:0] take_entry;
@@ -145,26 +144,38 @@ module xeng_gather #(
     end
 
     // TAKE
-    // Complete entries are taken in turn, starting after the last one taken.
+    // Complete entries are taken in turn: the lowest complete entry above the last one taken,
+    // else the lowest. Each lowest entry is isolated as x & -x, which is shallower than a
+    // priority chain.
+    logic [PAIR_ENTRIES-1:0] above_last;             // entries above the last one taken
+    logic [PAIR_ENTRIES-1:0] complete_above;
+    logic [PAIR_ENTRIES-1:0] lowest_above;
+    logic [PAIR_ENTRIES-1:0] lowest;
+
+    assign complete_above = complete & above_last;
+    assign lowest_above = complete_above & (~complete_above + 1'b1);
+    assign lowest = complete & (~complete + 1'b1);
+    assign taken = (|complete_above) ? lowest_above : lowest;
+
     always_comb begin
-      choice = last_entry;
-      for (int step = PAIR_ENTRIES; step >= 1; step--) begin
-        if (complete[(int'(last_entry) + step) % PAIR_ENTRIES]) begin
-          choice = ENTRY_BITS'((int'(last_entry) + step) % PAIR_ENTRIES);
+      choice = '0;
+      for (int entry = 0; entry < PAIR_ENTRIES; entry++) begin
+        if (taken[entry]) begin
+          choice = choice | ENTRY_BITS'(entry);
         end
       end
     end
 
-    assign taken = (|complete) ? (PAIR_ENTRIES'(1) << choice) : '0;
-
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         take_valid <= 1'b0;
-        last_entry <= '0;
+        above_last <= '1;
       end else begin
         take_valid <= |complete;
         if (|complete) begin
-          last_entry <= choice;
+          for (int entry = 0; entry < PAIR_ENTRIES; entry++) begin
+            above_last[entry] <= |(taken & PAIR_ENTRIES'((1 << entry) - 1));
+          end
         end
       end
     end

@@ -46,59 +46,68 @@ module xeng_resolver #(
   end
 
   // ACCEPT
-  // Room is a three-level thermometer per queue, min(free places, 3), and each offer takes its
-  // reads off the room that the offers before it left. All four starting lanes are evaluated at
-  // once and the rotation only selects a result, so it is not on the chain.
+  // An offer is accepted when each queue that it targets has room for its reads after the reads
+  // of every offer before it in this cycle's order, accepted or not. The four checks are then
+  // independent, and all four starting lanes are evaluated at once, so the rotation only selects
+  // a result.
   logic [3:0] rotate;                                // one-hot starting lane
-  logic [7:0] room [3];
+  logic [7:0] room [3];                              // thermometer of min(free places, 3)
+  logic [1:0] room_count [8];
+  logic [1:0] need [4][8];                           // reads of each offer on each queue
   logic [3:0] accept_from [4];
-  logic [7:0] count_from [4][3];                     // reads taken per queue, as a thermometer
+  logic [2:0] taken_count [8];
+  logic [7:0] taken [3];
 
-  for (genvar start = 0; start < 4; start++) begin : g_chain
-    always_comb begin
-      logic [7:0] left [3];
-      logic [7:0] count [3];
-      logic [7:0] used_one;
-      logic [7:0] used_two;
-      logic ok;
-      logic [1:0] lane;
-
-      left = room;
-      count[0] = 8'h00;
-      count[1] = 8'h00;
-      count[2] = 8'h00;
-      accept_from[start] = 4'b0000;
-      for (int order = 0; order < 4; order++) begin
-        lane = 2'(start + order);
-        ok = offer_valid[lane] & ~(|(demand_one[lane] & ~left[0])) & ~(|(demand_two[lane] & ~left[1]));
-        used_one = ok ? demand_one[lane] : 8'h00;
-        used_two = ok ? demand_two[lane] : 8'h00;
-        accept_from[start][lane] = ok;
-        left[0] = (used_two & left[2]) | (used_one & ~used_two & left[1]) | (~used_one & left[0]);
-        left[1] = (used_one & ~used_two & left[2]) | (~used_one & left[1]);
-        left[2] = ~used_one & left[2];
-        count[2] = (used_two & count[0]) | (used_one & ~used_two & count[1]) | (~used_one & count[2]);
-        count[1] = used_two | (used_one & count[0]) | count[1];
-        count[0] = used_one | count[0];
-      end
-      count_from[start] = count;
+  for (genvar bank = 0; bank < 8; bank++) begin : g_room
+    assign room_count[bank] = {room[1][bank], (room[0][bank] & ~room[1][bank]) | room[2][bank]};
+    for (genvar lane = 0; lane < 4; lane++) begin : g_need
+      assign need[lane][bank] = demand_two[lane][bank] ? 2'd2 : {1'b0, demand_one[lane][bank]};
     end
   end
 
-  logic [7:0] taken [3];
+  for (genvar start = 0; start < 4; start++) begin : g_order
+    always_comb begin
+      logic [3:0] reads_needed;
+      logic fits;
+      logic [1:0] lane;
+      logic [1:0] earlier;
+
+      accept_from[start] = 4'b0000;
+      for (int order = 0; order < 4; order++) begin
+        lane = 2'(start + order);
+        fits = offer_valid[lane];
+        for (int bank = 0; bank < 8; bank++) begin
+          reads_needed = 4'(need[lane][bank]);
+          for (int step = 0; step < order; step++) begin
+            earlier = 2'(start + step);
+            reads_needed = reads_needed + 4'(need[earlier][bank]);
+          end
+          if (need[lane][bank] != 2'd0 && reads_needed > 4'(room_count[bank])) begin
+            fits = 1'b0;
+          end
+        end
+        accept_from[start][lane] = fits;
+      end
+    end
+  end
 
   always_comb begin
     offer_accept = 4'b0000;
-    taken[0] = 8'h00;
-    taken[1] = 8'h00;
-    taken[2] = 8'h00;
     for (int start = 0; start < 4; start++) begin
       if (rotate[start]) begin
         offer_accept = offer_accept | accept_from[start];
-        for (int level = 0; level < 3; level++) begin
-          taken[level] = taken[level] | count_from[start][level];
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      taken_count[bank] = 3'd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (offer_accept[lane]) begin
+          taken_count[bank] = taken_count[bank] + 3'(need[lane][bank]);
         end
       end
+      taken[0][bank] = taken_count[bank] >= 3'd1;
+      taken[1][bank] = taken_count[bank] >= 3'd2;
+      taken[2][bank] = taken_count[bank] >= 3'd3;
     end
   end
 
@@ -152,7 +161,6 @@ module xeng_resolver #(
 
   // BANK QUEUES
   for (genvar bank = 0; bank < 8; bank++) begin : g_queue
-    logic [READ_BITS-1:0] bus [3];                   // first, second and third write of the cycle
     logic [2:0] write_count;                         // thermometer
     logic [READ_BITS-1:0] class_bus [3];
     logic [2:0] class_write;
@@ -168,46 +176,59 @@ module xeng_resolver #(
     logic stored_empty;                              // every queued read is still in the write stage
     logic [2:0] fits [4];
 
-    // Write buses in rotation order, A before B within a lane
+    // WRITE STAGE
+    // Read r is the A (even r) or B (odd r) read of lane r / 2. Its rank among this cycle's
+    // writes counts the valid reads ahead of it in rotation order, A ahead of B within a lane,
+    // and the k-th write goes to class (tail + k) mod 3. Every rank is formed side by side from
+    // the registered offers, so the write path is a few levels of AND-OR.
+    logic [7:0] write_valid;
+    logic [READ_BITS-1:0] write_read [8];
+    logic [1:0] rank [8];
+    logic [READ_BITS-1:0] first_read;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_read
+      assign write_valid[2*lane] = written_valid[lane] & written_bank_a[lane][bank];
+      assign write_valid[2*lane+1] = written_valid[lane] & written_bank_b[lane][bank];
+      assign write_read[2*lane] = written_read_a[lane];
+      assign write_read[2*lane+1] = written_read_b[lane];
+    end
+
     always_comb begin
-      logic [2:0] position;
-      logic [1:0] lane;
-      bus[0] = '0;
-      bus[1] = '0;
-      bus[2] = '0;
-      position = 3'b001;
+      logic [2:0] count;
+      for (int read = 0; read < 8; read++) begin
+        rank[read] = 2'd0;
+      end
       for (int start = 0; start < 4; start++) begin
-        for (int order = 0; order < 4; order++) begin
-          lane = 2'(start + order);
-          if (written_rotate[start] && written_valid[lane] && written_bank_a[lane][bank]) begin
-            for (int slot = 0; slot < 3; slot++) begin
-              if (position[slot]) begin
-                bus[slot] = written_read_a[lane];
-              end
+        for (int read = 0; read < 8; read++) begin
+          count = 3'd0;
+          for (int other = 0; other < 8; other++) begin
+            if (((other / 2 - start + 4) % 4 < (read / 2 - start + 4) % 4) || (other / 2 == read / 2 && other < read)) begin
+              count = count + 3'(write_valid[other]);
             end
-            position = {position[1:0], 1'b0};
           end
-          if (written_rotate[start] && written_valid[lane] && written_bank_b[lane][bank]) begin
-            for (int slot = 0; slot < 3; slot++) begin
-              if (position[slot]) begin
-                bus[slot] = written_read_b[lane];
-              end
-            end
-            position = {position[1:0], 1'b0};
+          if (written_rotate[start]) begin
+            rank[read] = rank[read] | count[1:0];
           end
         end
       end
     end
 
-    // The k-th write of the cycle goes to class (tail + k) mod 3.
     always_comb begin
+      first_read = '0;
       for (int class_index = 0; class_index < 3; class_index++) begin
         class_bus[class_index] = '0;
         class_write[class_index] = 1'b0;
-        for (int slot = 0; slot < 3; slot++) begin
-          if (tail_phase[(class_index + 3 - slot) % 3]) begin
-            class_bus[class_index] = bus[slot];
-            class_write[class_index] = write_count[slot];
+      end
+      for (int read = 0; read < 8; read++) begin
+        if (write_valid[read] && rank[read] == 2'd0) begin
+          first_read = first_read | write_read[read];
+        end
+        for (int class_index = 0; class_index < 3; class_index++) begin
+          if (write_valid[read] && ((rank[read] == 2'd0 && tail_phase[class_index])
+                                    || (rank[read] == 2'd1 && tail_phase[(class_index + 2) % 3])
+                                    || (rank[read] == 2'd2 && tail_phase[(class_index + 1) % 3]))) begin
+            class_bus[class_index] = class_bus[class_index] | write_read[read];
+            class_write[class_index] = 1'b1;
           end
         end
       end
@@ -288,7 +309,7 @@ module xeng_resolver #(
         room[2][bank] <= 1'b1;
         bank_read_enable[bank] <= 1'b0;
       end else begin
-        occupancy <= base + COUNT_BITS'(taken[0][bank]) + COUNT_BITS'(taken[1][bank]) + COUNT_BITS'(taken[2][bank]);
+        occupancy <= taken[2][bank] ? base + COUNT_BITS'(3) : (taken[1][bank] ? base + COUNT_BITS'(2) : (taken[0][bank] ? base + COUNT_BITS'(1) : base));
         write_count <= {taken[2][bank], taken[1][bank], taken[0][bank]};
         stored_empty <= base == '0;
         if (write_count[2]) begin
@@ -312,8 +333,8 @@ module xeng_resolver #(
     // A read whose queue held nothing else issues from the write stage in the cycle it is written.
     always_ff @(posedge clk) begin
       if (stored_empty) begin
-        bank_read_address[8*bank+:8] <= bus[0][7:0];
-        issue_tag[TAG_BITS*bank+:TAG_BITS] <= bus[0][READ_BITS-1:8];
+        bank_read_address[8*bank+:8] <= first_read[7:0];
+        issue_tag[TAG_BITS*bank+:TAG_BITS] <= first_read[READ_BITS-1:8];
       end else begin
         bank_read_address[8*bank+:8] <= head_read[7:0];
         issue_tag[TAG_BITS*bank+:TAG_BITS] <= head_read[READ_BITS-1:8];

@@ -271,9 +271,13 @@ module xeng_slots #(
     // Round robin over the lane's slots, starting after the last one served
     always_comb begin
       choice = last_slot;
-      for (int step = LANE_SLOTS; step >= 1; step--) begin
-        if (lane_active[(int'(last_slot) + step) % LANE_SLOTS]) begin
-          choice = SLOT_BITS'((int'(last_slot) + step) % LANE_SLOTS);
+      for (int last = 0; last < LANE_SLOTS; last++) begin
+        if (last_slot == SLOT_BITS'(last)) begin
+          for (int step = LANE_SLOTS; step >= 1; step--) begin
+            if (lane_active[(last + step) % LANE_SLOTS]) begin
+              choice = SLOT_BITS'((last + step) % LANE_SLOTS);
+            end
+          end
         end
       end
     end
