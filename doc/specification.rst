@@ -90,7 +90,7 @@ An autocorrelation word (A = B) needs one read, which serves both operands.
 The four offers are taken in lane order starting from a lane that rotates each cycle.
 An offer is accepted when each queue that it targets has room for its reads after the reads of every offer before it in that order, accepted or not, and no queue takes more than three reads in one cycle.
 Counting the refused offers too makes the four checks independent of each other, so they are made side by side instead of in a chain of four, at a cost of about 15 to 60 cycles a fill in the cycle model.
-Room is counted from the queue's occupancy at the start of the cycle.
+Room is counted from the queue's occupancy at the start of the cycle, in which the reads of the previous cycle's refused offers count as well, so the room for the next cycle follows from the offers and not from the accept.
 A refused offer stays and is offered again in the next cycle.
 The plan allowed two reads a queue and cycle, but every generator and every lane runs at exactly the peak rate, so a refused offer is a cycle lost for good, and the cycle model shows that two reads cost 250 to 340 cycles a fill and miss 2,360 at every N (runs/cycle_model.rst).
 Three reads a queue and cycle meet it at N = 12 to 24.

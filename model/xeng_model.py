@@ -262,6 +262,7 @@ def simulate(entries, length, fills, slots=16, queue_depth=None, pair_entries=12
     take_turn = [0] * LANES
     queues = [collections.deque() for _ in range(BANKS)]
     resolver_start = 0
+    refused_reads = [0] * BANKS
 
     completed = []
     dump_order = collections.deque()
@@ -393,7 +394,10 @@ def simulate(entries, length, fills, slots=16, queue_depth=None, pair_entries=12
                     break
 
         # RESOLVER INSERT
-        occupancy = [len(queue) for queue in queues]
+        # The room of a queue is counted as if the previous cycle's refused offers had been
+        # accepted too, which keeps the accept out of the room update.
+        occupancy = [len(queue) + refused_reads[bank] for bank, queue in enumerate(queues)]
+        refused_reads = [0] * BANKS
         accepted = [0] * BANKS
         for step in range(LANES):
             lane = (resolver_start + step) % LANES
@@ -415,6 +419,8 @@ def simulate(entries, length, fills, slots=16, queue_depth=None, pair_entries=12
                 offer[lane] = None
             else:
                 result.refusals += 1
+                for bank, count in need.items():
+                    refused_reads[bank] += count
         resolver_start = (resolver_start + 1) % LANES
 
         # BANK ISSUE

@@ -170,11 +170,10 @@ module xeng_resolver #(
     logic [CLASS_DEPTH-1:0] class_head [3];
     logic [READ_BITS-1:0] class_read [3];
     logic [READ_BITS-1:0] head_read;
-    logic [COUNT_BITS-1:0] occupancy;
-    logic [COUNT_BITS-1:0] base;
+    logic [COUNT_BITS-1:0] stored;                   // reads written and not yet issued
+    logic [COUNT_BITS-1:0] base;                     // reads written after this cycle's issue
     logic pop;
-    logic stored_empty;                              // every queued read is still in the write stage
-    logic [2:0] fits [4];
+    logic stored_empty;
 
     // WRITE STAGE
     // Read r is the A (even r) or B (odd r) read of lane r / 2. Its rank among this cycle's
@@ -235,7 +234,7 @@ module xeng_resolver #(
     end
 
     for (genvar class_index = 0; class_index < 3; class_index++) begin : g_class
-      logic [READ_BITS-1:0] stored [CLASS_DEPTH];
+      logic [READ_BITS-1:0] class_entry [CLASS_DEPTH];
 
       for (genvar position = 0; position < CLASS_DEPTH; position++) begin : g_entry
         logic entry_clk;
@@ -252,14 +251,14 @@ module xeng_resolver #(
           stored_q <= class_bus[class_index];
         end
 
-        assign stored[position] = stored_q;
+        assign class_entry[position] = stored_q;
       end
 
       always_comb begin
         class_read[class_index] = '0;
         for (int position = 0; position < CLASS_DEPTH; position++) begin
           if (class_head[class_index][position]) begin
-            class_read[class_index] = class_read[class_index] | stored[position];
+            class_read[class_index] = class_read[class_index] | class_entry[position];
           end
         end
       end
@@ -288,20 +287,39 @@ module xeng_resolver #(
       end
     end
 
-    // Room flags for the next cycle, precomputed for zero to three accepted reads
-    assign pop = occupancy != '0;
-    assign base = occupancy - COUNT_BITS'(pop);
-    for (genvar writes = 0; writes < 4; writes++) begin : g_fits
+    // ROOM FOR THE NEXT CYCLE
+    // Room is counted as if every offered read had been accepted, refused ones included, so it
+    // follows from the offers and not from the accept. The refused reads leave the count in the
+    // next cycle, because the write stage takes only the accepted ones. The queue holds the
+    // stored reads and those in the write stage, and the accept reaches neither count.
+    logic [3:0] demanded;
+    logic [2:0] fits [5];
+
+    assign stored_empty = stored == '0;
+    assign pop = ~stored_empty | write_count[0];
+    assign base = stored + COUNT_BITS'(write_count[0]) + COUNT_BITS'(write_count[1]) + COUNT_BITS'(write_count[2]) - COUNT_BITS'(pop);
+
+    always_comb begin
+      demanded = 4'd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        demanded = demanded + 4'(need[lane][bank]);
+      end
+    end
+
+    for (genvar writes = 0; writes < 5; writes++) begin : g_fits
       for (genvar level = 0; level < 3; level++) begin : g_level
-        assign fits[writes][level] = base <= COUNT_BITS'(QUEUE_DEPTH - 1 - level - writes);
+        if (QUEUE_DEPTH - 1 - level - writes >= 0) begin : g_possible
+          assign fits[writes][level] = base <= COUNT_BITS'(QUEUE_DEPTH - 1 - level - writes);
+        end else begin : g_impossible
+          assign fits[writes][level] = 1'b0;
+        end
       end
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
-        occupancy <= '0;
+        stored <= '0;
         write_count <= 3'b000;
-        stored_empty <= 1'b1;
         tail_phase <= 3'b001;
         head_phase <= 3'b001;
         room[0][bank] <= 1'b1;
@@ -309,9 +327,8 @@ module xeng_resolver #(
         room[2][bank] <= 1'b1;
         bank_read_enable[bank] <= 1'b0;
       end else begin
-        occupancy <= taken[2][bank] ? base + COUNT_BITS'(3) : (taken[1][bank] ? base + COUNT_BITS'(2) : (taken[0][bank] ? base + COUNT_BITS'(1) : base));
+        stored <= base;
         write_count <= {taken[2][bank], taken[1][bank], taken[0][bank]};
-        stored_empty <= base == '0;
         if (write_count[2]) begin
           tail_phase <= tail_phase;
         end else if (write_count[1]) begin
@@ -323,7 +340,7 @@ module xeng_resolver #(
           head_phase <= {head_phase[1:0], head_phase[2]};
         end
         for (int level = 0; level < 3; level++) begin
-          room[level][bank] <= taken[2][bank] ? fits[3][level] : (taken[1][bank] ? fits[2][level] : (taken[0][bank] ? fits[1][level] : fits[0][level]));
+          room[level][bank] <= demanded >= 4'd4 ? fits[4][level] : fits[{1'b0, demanded[1:0]}][level];
         end
         bank_read_enable[bank] <= pop;
       end
