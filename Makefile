@@ -22,7 +22,7 @@ ORFS_RESULTS = build/orfs/results/ihp-sg13g2/xeng/base
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/reports/7.58/setup_paths.rpt $(BUILD)/place.png
-flow-ci: $(BUILD)/global_place.odb check-floorplan
+flow-ci: $(BUILD)/stitch.odb check-floorplan
 
 # INPUTS OF EACH STAGE
 synth_inputs = $(RTL) flow/config.mk constraints/xeng_func.sdc
@@ -33,6 +33,7 @@ pins_inputs = $(common_inputs) flow/pins.tcl
 scan_inputs = $(common_inputs) flow/scan.tcl
 pdn_inputs = $(common_inputs) flow/pdn.tcl
 global_place_inputs = $(common_inputs) flow/global_place.tcl
+stitch_inputs = $(common_inputs) flow/stitch.tcl
 place_inputs = $(common_inputs) flow/detail_place.tcl
 
 # A stamp is rewritten only when the content of its inputs changes, so a file that is
@@ -74,7 +75,10 @@ $(BUILD)/pdn.odb: $(BUILD)/scan.odb $(BUILD)/pdn.stamp
 $(BUILD)/global_place.odb: $(BUILD)/pdn.odb $(BUILD)/global_place.stamp
 	$(call stage,global_place)
 
-$(BUILD)/place.odb: $(BUILD)/global_place.odb $(BUILD)/place.stamp
+$(BUILD)/stitch.odb: $(BUILD)/global_place.odb $(BUILD)/stitch.stamp
+	$(call stage,stitch)
+
+$(BUILD)/place.odb: $(BUILD)/stitch.odb $(BUILD)/place.stamp
 	$(call stage,detail_place)
 
 # REPORTS
@@ -92,7 +96,7 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
 		-rd def_file=$(BUILD)/place.def -rd image_file=$@ > $(LOGS)/picture.log 2>&1
 
 # CHECKS
-check-floorplan: $(BUILD)/global_place.odb
+check-floorplan: $(BUILD)/stitch.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # VERIFICATION

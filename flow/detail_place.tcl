@@ -1,11 +1,11 @@
 source flow/setup.tcl
-load_stage global_place
+load_stage stitch
 estimate_parasitics -placement
 
 # REPAIR AND LEGALIZE
 repair_design
 detailed_placement
-repair_timing -setup -skip_last_gasp -repair_tns 20 -max_passes 5 -max_utilization 70
+repair_timing -setup -skip_last_gasp -repair_tns 50 -max_passes 10 -max_utilization 70
 detailed_placement
 optimize_mirroring
 global_connect

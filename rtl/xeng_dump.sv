@@ -51,32 +51,35 @@ module xeng_dump #(
   end
 
   // PICK
+  // The slot in the pick register is kept one-hot as well, and the lowest candidate is
+  // isolated as x & -x, so the pick does not wait for an encoded slot to fan out.
   logic pick_valid;
   logic [SLOT_BITS-1:0] pick_slot;
+  logic [SLOTS-1:0] pick_onehot;
   logic pick_last;
   logic [SLOTS-1:0] held;
   logic [SLOTS-1:0] candidates;
-  logic [SLOT_BITS-1:0] choice;
   logic [SLOTS-1:0] chosen;
+  logic [SLOT_BITS-1:0] choice;
   logic choice_last;
   logic can_pick;
   logic consume;
   logic skid_valid;
 
-  assign held = pick_valid ? (SLOTS'(1) << pick_slot) : '0;
+  assign held = pick_valid ? pick_onehot : '0;
   assign candidates = match & slot_done & ~held;
+  assign chosen = candidates & (~candidates + 1'b1);
 
   always_comb begin
     choice = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (candidates[slot]) begin
-        choice = SLOT_BITS'(slot);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (chosen[slot]) begin
+        choice = choice | SLOT_BITS'(slot);
       end
     end
   end
 
   // The slot in the pick register is still busy, and it leaves before this one.
-  assign chosen = SLOTS'(1) << choice;
   assign choice_last = ~(|(match & ~held & ~chosen)) & ~fill_open;
   assign consume = pick_valid & ~skid_valid;
   assign can_pick = ~pick_valid | consume;
@@ -92,6 +95,7 @@ module xeng_dump #(
   always_ff @(posedge clk) begin
     if (can_pick) begin
       pick_slot <= choice;
+      pick_onehot <= chosen;
       pick_last <= choice_last;
     end
   end

@@ -144,11 +144,14 @@ module xeng_slots #(
   logic [7:0] fill [SLOTS];
   logic       half [SLOTS];
   logic [4:0] pointer [SLOTS];
-  logic [5:0] pairs_left [SLOTS];
   logic [SLOTS-1:0] busy;
   logic [SLOTS-1:0] assign_slot;
   logic [SLOTS-1:0] advance;
   logic [SLOTS-1:0] active;
+  logic [7:0] slot_bank_a [SLOTS];
+  logic [7:0] slot_bank_b [SLOTS];
+  logic [SLOTS-1:0] slot_auto;
+  logic [SLOTS-1:0] slot_double;
 
   always_comb begin
     assign_slot = '0;
@@ -183,6 +186,11 @@ module xeng_slots #(
     logic half_q;
     logic [4:0] pointer_q;
     logic [5:0] pairs_left_q;
+    logic more_q;
+    logic [7:0] bank_a_q;
+    logic [7:0] bank_b_q;
+    logic auto_q;
+    logic double_q;
 
     assign load = take_entry & assign_slot[slot];
     assign step = load | advance[slot];
@@ -207,16 +215,26 @@ module xeng_slots #(
       index_q <= entry_index;
       fill_q <= fetch_fill;
       half_q <= fetch_half;
+      auto_q <= entry_station_a == entry_station_b;
+      double_q <= (entry_station_a[2:0] == entry_station_b[2:0]) & (entry_station_a[4:3] != entry_station_b[4:3]);
     end
 
     // A baseline starts at word index mod 8 so that slots filled together read different banks.
+    // The banks of the next word pair are kept one-hot and turn by one bank a step, so the
+    // generator only selects them.
     always_ff @(posedge step_clk) begin
       if (load) begin
         pointer_q <= {2'b00, entry_index[2:0]};
         pairs_left_q <= 6'd32;
+        more_q <= 1'b1;
+        bank_a_q <= 8'(1) << (entry_station_a[2:0] + entry_index[2:0]);
+        bank_b_q <= 8'(1) << (entry_station_b[2:0] + entry_index[2:0]);
       end else begin
         pointer_q <= pointer_q + 5'd1;
         pairs_left_q <= pairs_left_q - 6'd1;
+        more_q <= pairs_left_q != 6'd1;
+        bank_a_q <= {bank_a_q[6:0], bank_a_q[7]};
+        bank_b_q <= {bank_b_q[6:0], bank_b_q[7]};
       end
     end
 
@@ -226,9 +244,12 @@ module xeng_slots #(
     assign fill[slot] = fill_q;
     assign half[slot] = half_q;
     assign pointer[slot] = pointer_q;
-    assign pairs_left[slot] = pairs_left_q;
 
-    assign active[slot] = busy[slot] & (pairs_left[slot] != 6'd0);
+    assign slot_bank_a[slot] = bank_a_q;
+    assign slot_bank_b[slot] = bank_b_q;
+    assign slot_auto[slot] = auto_q;
+    assign slot_double[slot] = double_q;
+    assign active[slot] = busy[slot] & more_q;
     assign slot_fill[8*slot+:8] = fill[slot];
     assign slot_index[8*slot+:8] = index[slot];
   end
@@ -247,12 +268,14 @@ module xeng_slots #(
     logic [PAIR_ENTRIES-1:0] released;
     logic [PAIR_ENTRIES-1:0] available;
     logic [ENTRY_BITS-1:0] new_entry;
-    logic [4:0] new_a;
-    logic [4:0] new_b;
+    logic [1:0] new_group_a;
+    logic [1:0] new_group_b;
     logic [4:0] new_pointer;
     logic new_half;
-    logic [2:0] new_bank_a;
-    logic [2:0] new_bank_b;
+    logic [7:0] new_bank_a;
+    logic [7:0] new_bank_b;
+    logic new_auto;
+    logic new_double;
     logic offer_clk;
     logic [7:0] bank_a_q;
     logic [7:0] bank_b_q;
@@ -316,12 +339,14 @@ module xeng_slots #(
       end
     end
 
-    assign new_a = station_a[4*int'(choice)+lane];
-    assign new_b = station_b[4*int'(choice)+lane];
+    assign new_group_a = station_a[4*int'(choice)+lane][4:3];
+    assign new_group_b = station_b[4*int'(choice)+lane][4:3];
     assign new_pointer = pointer[4*int'(choice)+lane];
     assign new_half = half[4*int'(choice)+lane];
-    assign new_bank_a = new_a[2:0] + new_pointer[2:0];
-    assign new_bank_b = new_b[2:0] + new_pointer[2:0];
+    assign new_bank_a = slot_bank_a[4*int'(choice)+lane];
+    assign new_bank_b = slot_bank_b[4*int'(choice)+lane];
+    assign new_auto = slot_auto[4*int'(choice)+lane];
+    assign new_double = slot_double[4*int'(choice)+lane];
 
     xeng_clock_gate u_offer_gate (
         .clk        (clk),
@@ -331,12 +356,12 @@ module xeng_slots #(
     );
 
     always_ff @(posedge offer_clk) begin
-      bank_a_q <= 8'(1) << new_bank_a;
-      bank_b_q <= 8'(1) << new_bank_b;
-      address_a_q <= {new_half, new_a[4:3], new_pointer};
-      address_b_q <= {new_half, new_b[4:3], new_pointer};
-      auto_q <= new_a == new_b;
-      double_q <= (new_a[2:0] == new_b[2:0]) & (new_a[4:3] != new_b[4:3]);
+      bank_a_q <= new_bank_a;
+      bank_b_q <= new_bank_b;
+      address_a_q <= {new_half, new_group_a, new_pointer};
+      address_b_q <= {new_half, new_group_b, new_pointer};
+      auto_q <= new_auto;
+      double_q <= new_double;
       entry_q <= new_entry;
       slot_q <= choice;
     end

@@ -24,8 +24,9 @@ Each was run once on a bad input from tests/cases, in a scratch folder set by ``
      - ``g_bank\[0\].u_bank.u_sram.u_macro VSS! stripe at x 693.505 um has no via``
    * - ``flow_floorplan_damage.tcl`` then scripts/check_floorplan.tcl
      - floorplan check
-     - 5 failures: bank 5 orientation MY, not flush east, keep-outs, orientations, s_axis pin on the north edge
+     - 8 failures: bank 5 orientation MY, not flush east, keep-outs, orientations, s_axis pin on the north edge, and scan chain 2 (cut short, ending on the core reset synchronizer's first stage, 1,364 flops off the chains)
 
 check_placement can't run before the cells are placed, so the macro stage checks the macros itself (inside the core, on the manufacturing grid, no overlap).
 The SRAM unpowered case passed check_power_grid with ``-floorplanning``, which leaves instances out. The power grid stage therefore also requires a via on every supply stripe of every macro, and that check caught it.
 The unchanged flow passed all 53 floorplan checks on the placed design.
+The scan chain checks were added with the stitch stage: on the stitched database of commit ab9f05d the check passed all 70, and on the damaged copy it failed the eight above.

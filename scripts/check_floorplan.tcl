@@ -1,5 +1,5 @@
 set floorplan_odb [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "build/flow/floorplan.odb"}]
-set placed_odb [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "build/flow/global_place.odb"}]
+set placed_odb [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "build/flow/stitch.odb"}]
 
 set target_utilization 0.50
 set utilization_tolerance 0.01     ;# absolute, on the starting figure
@@ -205,6 +205,62 @@ foreach bterm [$block getBTerms] {
 }
 judge [expr {$misplaced == 0}] "no supply shape on TopMetal2 and no signal wire above Metal5"
 judge [expr {[lsort -unique $supply_pin_layers] eq "TopMetal1"}] "supply pins on TopMetal1 only"
+
+# SCAN CHAINS
+# Each chain is followed back from its scan_out pin through SCD to its scan_in pin. Chains 0
+# to 6 hold only core flops and chain 7 only axil flops, every scan flop is on one chain,
+# and no chain ends on a synchronizer's first stage.
+proc flop_driving {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set gate [flop_driving $net]
+        if {$gate eq "" || ![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+            return ""
+        }
+        set net [[$gate findITerm CLK] getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
+set on_chain [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set domain [expr {$chain < 7 ? "core_clk" : "axil_clk"}]
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set flop [flop_driving $net]
+    set last_name [expr {$flop eq "" ? "" : [$flop getName]}]
+    set length 0
+    set wrong_clock 0
+    while {$flop ne "" && [string match sg13g2_sdfrbp* [[$flop getMaster] getName]] && ![dict exists $on_chain [$flop getName]]} {
+        dict set on_chain [$flop getName] $chain
+        incr length
+        if {[clock_of $flop] ne $domain} {
+            incr wrong_clock
+        }
+        set net [[$flop findITerm SCD] getNet]
+        set flop [flop_driving $net]
+    }
+    set start_ok [expr {$net ne "NULL" && [llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$chain\]"}]
+    judge [expr {$length > 0 && $start_ok && $wrong_clock == 0}] \
+        "scan chain $chain: $length flops from scan_in to scan_out, all on $domain"
+    judge [expr {![regexp {_reset\.(reset|clear)_stage\\?\[0\\?\]} $last_name]}] \
+        "scan chain $chain does not end on a synchronizer's first stage"
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+judge [expr {[dict size $on_chain] == $scan_flops}] "[dict size $on_chain] of $scan_flops scan flops on the chains"
 
 if {$failures} {
     error "$failures floorplan checks failed"

@@ -1,0 +1,17 @@
+source flow/setup.tcl
+load_stage global_route
+read_guides $stage_dir/route.guide
+
+# DETAILED ROUTING
+set report_dir $stage_dir/reports/route
+file mkdir $report_dir
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 1
+
+# FILL
+# Filler cells only: the kit's decap cells break rule M1.b.
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_placement
+
+save_stage route
