@@ -30,7 +30,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=directed", "+test=random", "+test=backpressure", "+test=lengths", "+test=framing", "+test=core_reset_ingest", "+test=core_reset_correlate", "+test=core_reset_axil", "+test=axil_reset", "+test=registers", "+test=workload"]
+    "plusargs": ["+test=directed", "+test=random", "+test=backpressure", "+test=lengths", "+test=framing", "+test=core_reset_ingest", "+test=core_reset_correlate", "+test=core_reset_axil", "+test=axil_reset", "+test=registers", "+test=workload", "+test=same_bank"]
   },
   "spec": "doc/specification.rst",
   "model": "model/xeng_model.py",

@@ -50,6 +50,9 @@ Each case in ``tests/cases/`` holds ``list.hex`` (256 list entries), ``samples.h
    * - ``balanced_shuffled``
      - 4
      - the same list, shuffled
+   * - ``same_bank``
+     - 2
+     - 256 same-bank baselines (A = B mod 8, never an autocorrelation) with A + index = 4 mod 8, so every baseline starts on bank 4; random samples
 
 At start the bench computes all 1,024 station-pair visibilities of every fill from the samples and stops with ``BENCH FAIL`` if any list entry disagrees with ``expect.hex``, so the bench and the model check each other.
 
@@ -126,6 +129,9 @@ The review column names the rows of the review table (design_review.rst) that ea
    * - ``workload``
      - Both balanced lists at L = 256, shuffled then sorted, four fills each, with ingest ahead of the correlator and m_axis_tready always high. Prints ``FIGURE fill_cycles N`` and fails above 2,360.
      - R1, R3
+   * - ``same_bank``
+     - The same-bank case at L = 256 for two fills. Every word pair needs two reads of one queue, and the first slots of each fill all start on one bank, so that queue fills to its room limit while all four lanes offer to it. Every visibility is compared with the model. No other run brings a queue within two reads of full.
+     -
 
 ``fill_cycles`` is the largest number of core cycles between consecutive TLAST transfers on m_axis within a list, together with the time from the first fill's last ingest beat to its TLAST.
 Both ends of each interval are taken at the transfer edge.
@@ -140,11 +146,39 @@ The sign-off command builds the bench with Verilator and the kit's SRAM and cloc
 
    signoff run signoff/xeng.toml --only bench --out /tmp/xeng-signoff -j 4
 
-The build takes about 15 s at four jobs and under 300 MB, and all eleven runs together about 3 s.
+The build takes about 15 s at four jobs and under 300 MB, and all twelve runs together about 6 s.
 Each run leaves ``/tmp/xeng-signoff/bench/run.test=NAME.log`` and, beside it, a ``.cmd`` file with the command line that repeats it.
 Run that command from the repository root to repeat one run, for example with ``+test=framing +period_ns=7.58``.
 A log ends with the counts of checked fills, words and responses, then ``BENCH PASS`` or ``BENCH FAIL: N errors``.
 Each failure is printed with its core cycle and time, and a run stops after 20 errors.
+
+Mutants
+-------
+
+The sign-off's mutant check repeats the runs on each drawn mutant.
+The bench must catch 26 of 30 mutants over all modules and 14 of 20 in control logic.
+The survivors below change nothing at the ports in zero-delay simulation, or only what the interface leaves free, so no run is written for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no run can catch it
+   * - CLK of one pairing-entry clock gate inverted (``xeng_gather``)
+     - The half is written at the falling edge instead of the next rising edge, with the same data and enable. Its entry is read only after its written flag is set at the rising edge, and it cannot be written again before its pair has been taken and the entry reserved anew.
+   * - first stage of the axil clear synchronizer stuck at 0 (``u_axil_reset``)
+     - The core takes every request within two core cycles of its acceptance, before the clear can reach it, and finishes a list access within ten. With the reset held for the required four core cycles, the next access is accepted at least twelve core cycles after the cut one, when the handshake flops on both sides already agree.
+   * - ``bank_write_enable`` in ``xeng_ingest`` without reset
+     - It can only complete the write that was in flight when the reset came, or a write from the power-up state. Every half is written in full by the next complete fill before it becomes full, so no read ever returns that word.
+   * - the accept check of one lane ignoring the second read of a same-bank pair on one queue (``xeng_resolver``)
+     - The room for a cycle leaves out the read that the queue issues in that cycle, so one read more than the room still fits. The mutated check applies only when that lane comes first in the rotation, once in four cycles, and the queue then never holds more than Q reads. A pair can therefore be accepted where the accept rule would refuse it, which changes only the order and timing of the visibilities within a fill. ``same_bank`` reaches this case (lane 2 first with a same-bank pair on bank 4 and room for one read), and its words come out in another order with the same values.
+   * - ``operand_valid`` of one lane without reset (control)
+     - Its input ``pair_valid`` is held low by the reset, and the synchronizer keeps the reset for at least two clock edges, so it is 0 before the reset ends.
+   * - ``list_write_data`` in ``xeng_regs`` loaded every cycle (control)
+     - The request data that it copies cannot change between the list write's acceptance and the SRAM write, because the next access is accepted only after the response.
+
+A constant changed from HALF_FILLING to HALF_TAKEN in ``xeng_ingest`` is drawn as well. Ingest compares the half states only with HALF_FREE and HALF_FULL, so the two codes behave alike. The check proves this mutant equivalent only when its proof finishes in time, and otherwise counts it as a survivor.
 
 What is not checked
 -------------------
@@ -155,5 +189,6 @@ What is not checked
 * When a core reset cuts a list write after it was accepted, the bench accepts the old or the new entry, because the interface note fixes only the SLVERR response. Every other entry must be unchanged.
 * When an axil reset alone comes after the core has taken an access, the bench cannot see whether the access ran. The run only writes values that the registers already hold and checks that no response appears.
 * The race between the two asynchronous clears of the handshake (C2) cannot appear in zero-delay simulation. The structural check of the clears covers it.
+* ``same_bank`` brings a queue to its room limit only for a few cycles after each fill start, because the lanes drift apart once the first baselines complete.
 * Scan ports are held at 0 and the shift mode is not simulated here.
 * R2, R12 and R13 are covered by elaboration, placement and routed sign-off checks, not by the bench.

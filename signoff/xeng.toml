@@ -1,4 +1,6 @@
 include = "signoff/xeng.limits.toml"
+# The flat design is large: every tool gets three times its time-out, so that the mutants' proofs finish.
+patience = 3
 design = "design.json"
 # axil_clk is core_clk divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "axil_clk"]]

@@ -1609,6 +1609,24 @@ module xeng_tb;
     check_config();
   endtask
 
+  // RUN: SAME BANK
+  // Every pair needs two reads of one queue, and every baseline starts on bank 4, so that queue
+  // fills to its room limit while the first slots of a fill are loaded.
+  task automatic run_same_bank();
+    resync_ingest();
+    load_list(0, 256);
+    write_register(LIST_LENGTH, 256);
+    write_register(CTRL, 1);
+    for (int f = 0; f < case_fills[0]; f++) begin
+      expect_fill(0, f, 256);
+      push_fill(0, f);
+    end
+    wait_fills_done();
+    write_register(CTRL, 0);
+    wait_idle();
+    check_counters();
+  endtask
+
   // RUN: WORKLOAD
   // Every fill of a case is queued at once, so ingest always has the next fill ready.
   longint worst_fill_cycles = 0;
@@ -1660,7 +1678,7 @@ module xeng_tb;
 
   // MAIN
   // Each run has its own process, so that no generated function holds more than one run.
-  string run_names [11] = '{"directed", "random", "backpressure", "lengths", "framing", "core_reset_ingest", "core_reset_correlate", "core_reset_axil", "axil_reset", "registers", "workload"};
+  string run_names [12] = '{"directed", "random", "backpressure", "lengths", "framing", "core_reset_ingest", "core_reset_correlate", "core_reset_axil", "axil_reset", "registers", "workload", "same_bank"};
   int    run_number = -1;
   bit    run_done   = 1'b0;
 
@@ -1731,6 +1749,12 @@ module xeng_tb;
   end
 
   initial begin
+    wait (run_number == 11);
+    run_same_bank();
+    run_done = 1'b1;
+  end
+
+  initial begin
     string test_name;
     string run_cases [$];
     int    test_number;
@@ -1746,6 +1770,7 @@ module xeng_tb;
     end else begin
       case (test_name)
         "directed": run_cases.push_back("directed");
+        "same_bank": run_cases.push_back("same_bank");
         "workload": begin
           run_cases.push_back("balanced_shuffled");
           run_cases.push_back("balanced_sorted");

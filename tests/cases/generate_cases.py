@@ -49,6 +49,18 @@ def random_list(generator):
             for _ in range(model.LIST_ENTRIES)]
 
 
+def same_bank_list():
+    # Station A is chosen so that A + index is the same mod 8 for every entry, and B shares A's bank.
+    # Slots loaded together then start on one bank and every pair needs two reads of one queue.
+    entries = []
+    for index in range(model.LIST_ENTRIES):
+        first_bank = (4 - index) % model.BANKS
+        group_a = index % 4
+        group_b = (group_a + 1 + (index // 4) % 3) % 4
+        entries.append(model.make_entry(first_bank + 8 * group_a, first_bank + 8 * group_b))
+    return entries
+
+
 def shuffled(entries, seed):
     order = list(entries)
     random.Random(seed).shuffle(order)
@@ -89,6 +101,10 @@ def main():
     write_case("balanced_sorted", entries, [random_samples(generator) for _ in range(4)])
     generator = random.Random(4)
     write_case("balanced_shuffled", shuffled(entries, SHUFFLE_SEED), [random_samples(generator) for _ in range(4)])
+
+    # SAME BANK
+    generator = random.Random(5)
+    write_case("same_bank", same_bank_list(), [random_samples(generator) for _ in range(2)])
 
 
 if __name__ == "__main__":
