@@ -1,5 +1,5 @@
 include = "signoff/xeng.limits.toml"
-# The flat design is large: every tool gets three times its time-out, so that the mutants' proofs finish.
+# The flat design is large, so every tool gets three times its time-out.
 patience = 3
 design = "design.json"
 # axil_clk is core_clk divided by two outside the block, rising edges aligned
