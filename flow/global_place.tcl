@@ -3,9 +3,10 @@ load_stage pdn
 check_constraints
 
 # GLOBAL PLACEMENT
-# Not timing-driven: its virtual repair_design stalled for over 15 minutes on this
-# netlist (scan_en alone has about 9,900 loads). Repair follows in detailed placement.
+# Timing-driven: without it the slot table, the resolver and the generators spread apart and
+# the accept loop between them missed by 1 to 2 ns. The placer's virtual repair stalled while
+# the flow held scan_en by case analysis, and finishes in about 13 minutes with it free.
 set density 0.60
-global_placement -density $density -routability_driven -pad_left 1 -pad_right 1
+global_placement -density $density -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 save_stage global_place
