@@ -17,7 +17,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
 ORFS_RESULTS = build/orfs/results/ihp-sg13g2/xeng/base
 
-.PHONY: synth floorplan place flow-ci check-floorplan timing-eco FORCE
+.PHONY: synth floorplan place route gds flow-ci check-floorplan timing-eco FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -34,6 +34,9 @@ scan_inputs = $(common_inputs) flow/scan.tcl
 pdn_inputs = $(common_inputs) flow/pdn.tcl
 global_place_inputs = $(common_inputs) flow/global_place.tcl
 stitch_inputs = $(common_inputs) flow/stitch.tcl
+cts_inputs = $(common_inputs) flow/cts.tcl
+global_route_inputs = $(common_inputs) flow/global_route.tcl
+route_inputs = $(common_inputs) flow/detail_route.tcl
 place_inputs = $(common_inputs) flow/detail_place.tcl
 
 # A stamp is rewritten only when the content of its inputs changes, so a file that is
@@ -80,6 +83,38 @@ $(BUILD)/stitch.odb: $(BUILD)/global_place.odb $(BUILD)/stitch.stamp
 
 $(BUILD)/place.odb: $(BUILD)/stitch.odb $(BUILD)/place.stamp
 	$(call stage,detail_place)
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
+	$(call stage,cts)
+
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(BUILD)/global_route.stamp
+	$(call stage,global_route)
+
+$(BUILD)/route.odb: $(BUILD)/global_route.odb $(BUILD)/route.stamp
+	$(call stage,detail_route)
+
+# GDS
+# KLayout streams the routed DEF with the kit's cell and SRAM layouts. Its technology file
+# is generated beside the DEF, because the LEF paths in it count from the DEF's folder.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
+
+$(BUILD)/final.gds: $(BUILD)/route.odb
+	echo "read_db $(BUILD)/route.odb; write_def $(BUILD)/final.def; write_db $(BUILD)/final.odb" > $(BUILD)/write_final.tcl
+	$(OPENROAD) $(BUILD)/write_final.tcl > $(LOGS)/write_final.log 2>&1
+	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(BUILD)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(BUILD)/klayout.lyt --lef-files $(BUILD)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+		--reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map > $(LOGS)/klayout_tech.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=xeng -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1
+
+route: $(BUILD)/route.odb
+gds: $(BUILD)/final.gds
 
 # REPORTS
 $(BUILD)/reports/7.58/setup_paths.rpt: $(BUILD)/place.odb flow/timing.tcl

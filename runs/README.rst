@@ -44,6 +44,51 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - not routed
      - 1,542,957
      - first_placement.rst
+   * - synthesis at N = 12 (6139a68)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,100,270 (buffers removed)
+     - synthesis_n12.rst
+   * - placement at N = 12, not timing-driven (ab9f05d)
+     - detailed placement
+     - -1.021
+     -
+     - -0.201 (fast, ideal clocks)
+     - 16.9% of tiles (placer's estimate)
+     - not routed
+     -
+     - placement_n12.rst
+   * - placement at N = 12, not timing-driven (c31a817)
+     - detailed placement
+     - -2.169
+     - -171.2
+     - -0.203 (fast, ideal clocks)
+     -
+     - not routed
+     -
+     - placement_n12.rst
+   * - placement at N = 12, timing-driven, 7.58 ns (b05043f)
+     - detailed placement
+     - -0.017
+     - -0.078
+     - -0.258 (fast, ideal clocks)
+     - 17.2% of tiles (placer's estimate)
+     - not routed
+     - 1,385,118 (cells only)
+     - placement_n12.rst
+   * - the same database timed at 7.27 ns
+     - detailed placement
+     - -0.317
+     - -17.901
+     - -0.258 (fast, ideal clocks)
+     -
+     - not routed
+     -
+     - placement_n12.rst
    * - flow checks on bad inputs
      - each stops where intended
      -

@@ -2,20 +2,23 @@
 
 XENG is the sparse-baseline cross-correlator of one sub-band of the array's correlator ASIC, built in IHP SG13G2.
 Each fill brings 64 complex samples from each of 32 stations on a 128-bit AXI4-Stream, and the block correlates a programmed list of up to 256 station pairs, giving one 24-bit complex visibility per baseline and fill on a 64-bit AXI4-Stream.
-It is one flat level, `xeng`, of about 33,000 standard cells and nine kit SRAMs: eight two-port 256x32 channel-buffer banks and one single-port 256x16 baseline list.
+It is one flat level, `xeng`, planned at about 33,000 standard cells, with nine kit SRAMs: eight two-port 256x32 channel-buffer banks and one single-port 256x16 baseline list.
+At 12 baselines in flight it synthesizes to 64,591 cells (see Open items).
 
 ![placed layout](runs/place_7p58.png)
 
 ## Targets and results
 
+Timing before the clock tree is with ideal clocks and placement parasitics, so those figures are estimates.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 132 MHz (7.58 ns) | placed WNS -4.698 ns, slow corner, ideal clocks (estimate) | runs/first_placement.rst |
-| core clock after the ECO | 137.5 MHz (7.27 ns) | placed WNS -4.999 ns (estimate) | runs/first_placement.rst |
-| fill time, balanced list | at most 2,360 cycles | 2,167 to 2,241 in the cycle model at N = 12 to 24 (model result); bench not yet passing | runs/cycle_model.rst |
-| standard cells | about 33,000 | 84,147 at N = 16 (buffers and ties aside) | runs/first_synthesis.rst |
-| starting utilization | 50% | 50%, core 2391.36 x 1708.56 um | runs/first_placement.rst |
-| outline | 1.4:1, long side east-west | 1.4:1 | runs/first_placement.rst |
+| core clock | 132 MHz (7.58 ns), placed WNS no worse than -0.38 ns | placed WNS -0.017 ns, TNS -0.078 ns, slow corner (estimate) | runs/placement_n12.rst |
+| core clock after the ECO | 137.5 MHz (7.27 ns) | placed WNS -0.317 ns, TNS -17.9 ns (estimate) | runs/placement_n12.rst |
+| fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 | doc/testbench.rst |
+| standard cells | about 33,000 | 64,591 at N = 12 (buffers and ties aside) | runs/synthesis_n12.rst |
+| starting utilization | 50% | 50%, core 2304.00 x 1648.08 um | runs/synthesis_n12.rst |
+| outline | 1.4:1, long side east-west | 1.4:1 | runs/synthesis_n12.rst |
 | clock insertion delay, skew | 2.7 ns, 0.6 ns | not yet built | |
 | static IR drop | 3% per rail | not yet built | |
 
@@ -39,17 +42,17 @@ Sign-off is the installed command `signoff`, configured in `signoff/xeng.toml`; 
 make test
 ```
 
-runs the model's tests, the structural check of the handshake and list clears (on the RTL and on a bad copy that it must reject), `signoff run signoff/xeng.toml --only lock,design`, the flow from synthesis through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database.
-The bench is not yet in the test command, because it does not yet pass on the RTL (see below).
+runs the model's tests, the structural check of the handshake and list clears (on the RTL and on a bad copy that it must reject), `signoff run signoff/xeng.toml --only lock,design,bench,mutants`, the flow from synthesis through global placement and scan stitching with its checks and the floorplan and scan-chain check, and `signoff run --early` on the placed database.
 CI runs the same command through `.ci/run`.
+`make place` continues through detailed placement with timing reports, and `make route` and `make gds` through the clock tree, routing and the GDS.
 
 ## Open items
 
 The design is not signed off and has not been routed.
 Open items stand in `signoff/pending`, and the main ones are these.
 
-- The testbench (`tb/xeng_tb.sv`) has not yet been run to a pass on the RTL. Its Verilator build grew past 39 GB and was stopped, so the bench must be restructured before `--only bench`, coverage and mutants can run.
-- The first synthesis at N = 16 gives 84,147 cells against about 33,000, so the pairing buffer, queues and lanes must shrink before N is chosen.
-- Placed timing misses by 4.7 ns. The worst paths are in the RTL (pairing-buffer write decode, lane accumulate with slot select, generator to queue insert), listed in runs/first_placement.rst.
-- The resolver still takes two reads a queue and cycle, while the specification now allows three, because the cycle model shows that two miss 2,360 cycles at every N.
-- Every review finding in doc/design_review.rst is still open.
+- The design has 64,591 cells at N = 12 against the specification's about 33,000. The pairing buffer (48 entries of two words, each half written from any of eight banks), the 32 multipliers and the bank queues take most of them, and N = 8 would miss the fill time (runs/synthesis_n12.rst). The locked limit of 66,000 cells allows 99,000, which we take to misstate the specification (`limits-cells`).
+- The mutant check catches 25 of 30 mutants over all modules against a bar of 26. The survivors are argued in doc/testbench.rst.
+- At 7.27 ns the placed design misses by 0.317 ns in the resolver's write stage and the accept loop, which the ECO may not be able to recover by sizing.
+- Clock tree, routing, GDS and the full sign-off have not been run to completion.
+- R8, R12 and R13 of the review table are open until gate-level simulation and the routed sign-off run.
