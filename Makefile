@@ -150,6 +150,36 @@ check-clears:
 		echo "check_clears passed a bad input"; exit 1; fi
 	@echo "check_clears: passes on rtl/, fails on the patched copy"
 
+# SCAN SHIFT AND FOUR-STATE RESET CHECKS
+# Each must pass on the real input and fail, for its own reason, on the bad ones.
+CHECKS = build/checks
+SCAN_DB ?= $(BUILD)/route.odb
+SCAN_CASES = scan_cut_chain scan_swap_scd
+.PHONY: check-scan check-reset-x
+
+check-scan: $(SCAN_DB)
+	@mkdir -p $(CHECKS)
+	SCAN_DB=$(SCAN_DB) SCAN_WORK=$(CHECKS)/scan python3 scripts/scan_shift.py
+	for case in $(SCAN_CASES); do \
+		SCAN_DB=$(SCAN_DB) BAD_DB=$(CHECKS)/$$case.odb openroad -exit -no_init -threads 1 \
+			tests/cases/$$case.tcl > $(CHECKS)/$$case.log 2>&1 || exit 1; \
+		if SCAN_DB=$(CHECKS)/$$case.odb SCAN_WORK=$(CHECKS)/$$case python3 scripts/scan_shift.py \
+			> $(CHECKS)/$$case.out 2>&1; then echo "scan_shift passed $$case"; exit 1; fi; \
+		grep -qE '^chain [0-7]: .*FAIL|^scan flops on no chain' $(CHECKS)/$$case.out \
+			|| { echo "scan_shift did not reach its verdict on $$case"; exit 1; }; \
+	done
+	@echo "scan_shift: passes on $(SCAN_DB), fails on $(SCAN_CASES)"
+
+check-reset-x:
+	@mkdir -p $(CHECKS)
+	XCHECK_WORK=$(CHECKS)/reset_xcheck python3 scripts/reset_xcheck.py
+	rm -rf $(CHECKS)/reset_bad && mkdir -p $(CHECKS)/reset_bad && cp -r rtl $(CHECKS)/reset_bad/
+	cd $(CHECKS)/reset_bad && patch -s -p1 < $(CURDIR)/tests/cases/reset_tvalid_unreset.patch
+	if RTL_DIR=$(CHECKS)/reset_bad/rtl XCHECK_WORK=$(CHECKS)/reset_xcheck_bad python3 scripts/reset_xcheck.py \
+		> $(CHECKS)/reset_xcheck_bad.log 2>&1; then echo "reset_xcheck passed a bad input"; exit 1; fi
+	grep -q '^XCHECK FAIL m_axis_tvalid' $(CHECKS)/reset_xcheck_bad.log
+	@echo "reset_xcheck: passes on rtl/, fails on the patched copy"
+
 # Each sign-off run empties its own folder, so every target has one.
 signoff-function:
 	signoff run signoff/xeng.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
@@ -162,6 +192,7 @@ cell-count:
 
 # The bench and mutants run beside the flow, which takes four threads.
 test:
-	$(MAKE) model-test check-clears
+	$(MAKE) model-test check-clears check-reset-x
 	$(MAKE) -j 2 signoff-function flow-ci
 	$(MAKE) signoff-early
+	$(MAKE) check-scan SCAN_DB=$(BUILD)/stitch.odb

@@ -11,7 +11,11 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.2
 
 set report_dir $stage_dir/reports/route
 file mkdir $report_dir
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
+# Nine tenths of the overflow of the first run lay in tiles of no capacity at the SRAMs' pin
+# edges, where the pins sit inside the macro outline and only the detailed router can reach
+# them, and fifty rounds of rip-up did not move it. Global routing therefore stops after ten
+# rounds and leaves the rest to the detailed router, whose DRC count then decides.
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 write_guides $stage_dir/route.guide
 
 # ANTENNAS
