@@ -8,6 +8,14 @@ file mkdir $report_dir
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 1
 
+# ANTENNAS
+# One round of repair and an incremental detailed route, as the check after routing finds them.
+check_antennas -report_file $report_dir/antenna_first.rpt
+if {[repair_antennas -ratio_margin 30]} {
+    detailed_route -output_drc $report_dir/drc_after_antennas.rpt -droute_end_iter 16 -verbose 1 -or_seed 1
+}
+check_antennas -report_file $report_dir/antenna.rpt
+
 # FILL
 # Filler cells only: the kit's decap cells break rule M1.b.
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}

@@ -19,8 +19,8 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 write_guides $stage_dir/route.guide
 
 # ANTENNAS
-repair_antennas -iterations 3 -ratio_margin 30
-check_placement
+# Diodes and jumpers go in after detailed routing. Here, the reroute that follows them did
+# not finish within 25 minutes on the congested spine.
 
 estimate_parasitics -global_routing
 puts [format "after global route: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" \

@@ -89,6 +89,33 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - not routed
      -
      - placement_n12.rst
+   * - clock tree, 7.58 ns (58c5ac8)
+     - clock tree
+     - -0.165
+     -
+     - -0.538 (fast)
+     -
+     - not routed
+     -
+     - route_n12.rst
+   * - first global route (58c5ac8)
+     - global routing, stopped
+     -
+     -
+     -
+     - 10,594
+     -
+     -
+     - route_n12.rst
+   * - second global route (aea4c36)
+     - global routing
+     - -1.819
+     -
+     - -1.051 (fast)
+     - 6,890
+     - 51,179 after the detailed router's second pass
+     -
+     - route_n12.rst
    * - flow checks on bad inputs
      - each stops where intended
      -
