@@ -48,11 +48,12 @@ CI runs the same command through `.ci/run`.
 
 ## Open items
 
-The design is not signed off and has not been routed.
+The design is not signed off, and its routing is not finished.
 Open items stand in `signoff/pending`, and the main ones are these.
 
 - The design has 64,591 cells at N = 12 against the specification's about 33,000. The pairing buffer (48 entries of two words, each half written from any of eight banks), the 32 multipliers and the bank queues take most of them, and N = 8 would miss the fill time (runs/synthesis_n12.rst). The locked limit of 66,000 cells allows 99,000, which we take to misstate the specification (`limits-cells`).
 - The mutant check catches 25 of 30 mutants over all modules against a bar of 26. The survivors are argued in doc/testbench.rst.
 - At 7.27 ns the placed design misses by 0.317 ns in the resolver's write stage and the accept loop, which the ECO may not be able to recover by sizing.
-- Clock tree, routing, GDS and the full sign-off have not been run to completion.
+- The first clock tree misses the insertion limit (core flops up to 3.31 ns against 2.7 ns) and the skew limit, and the `axil_clk` tree is not balanced to `core_clk` (runs/route_n12.rst).
+- Global routing leaves 6,890 overflow at the SRAM pin edges, and the first detailed route converged slowly (47,412 violations after its third pass). No GDS has been written and the full sign-off has not run.
 - R8, R12 and R13 of the review table are open until gate-level simulation and the routed sign-off run.
