@@ -88,6 +88,10 @@ At 7.27 ns the ECO would be limited by two paths, each about 24 gates from a reg
 
 Both are logic, not wire, so sizing alone may not recover them. They are the first candidates for RTL work before the freeze.
 
+A further RTL variant registered the accepted offers already in rotation order, with a valid bit for every queue and read, so that the write stage ranks its reads in a fixed order (not committed).
+Its logic-only timing after synthesis was better in the write stage, and its placement gave -0.164 ns at 7.58 ns and -0.465 ns, TNS -6.3 ns, at 7.27 ns, the worst endpoint now being the registered valid bit behind the accept.
+The worst slack was worse and the total better than the committed RTL's, so we kept the committed RTL and left the variant for the work before the freeze.
+
 Not checked
 -----------
 
