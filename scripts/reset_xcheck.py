@@ -2,9 +2,11 @@
 import json
 import os
 import shutil
-import subprocess
 import sys
 import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_run  # noqa: E402
 
 rtl_dir = os.environ.get("RTL_DIR", "rtl")
 work = os.environ.get("XCHECK_WORK", "build/checks/reset_xcheck")
@@ -12,24 +14,11 @@ kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.r
 here = os.path.dirname(os.path.abspath(__file__))
 
 
-def fail(message):
-    print(f"reset_xcheck: {message}")
-    print("RESET XCHECK FAIL")
-    sys.exit(1)
+fail = check_run.failer("reset_xcheck", "RESET XCHECK FAIL")
 
 
 def run(command, seconds, log):
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                text=True, timeout=seconds)
-    except subprocess.TimeoutExpired:
-        fail(f"{command[0]} timed out after {seconds} s")
-    with open(log, "w") as handle:
-        handle.write(result.stdout)
-    if result.returncode != 0:
-        tail = "\n".join(result.stdout.splitlines()[-10:])
-        fail(f"{command[0]} exited with {result.returncode} (log {log}):\n{tail}")
-    return result.stdout
+    return check_run.run(command, seconds, log, fail)
 
 
 # SOURCES

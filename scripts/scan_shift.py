@@ -3,10 +3,12 @@ import os
 import random
 import re
 import shutil
-import subprocess
 import sys
 import time
 from collections import deque
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_run  # noqa: E402
 
 CHAINS = 8
 CHAIN_CLOCKS = ["core_clk"] * 7 + ["axil_clk"]
@@ -27,24 +29,11 @@ macro_models = [
 here = os.path.dirname(os.path.abspath(__file__))
 
 
-def fail(message):
-    print(f"scan_shift: {message}")
-    print("SCAN SHIFT FAIL")
-    sys.exit(1)
+fail = check_run.failer("scan_shift", "SCAN SHIFT FAIL")
 
 
 def run(command, seconds, log):
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                text=True, timeout=seconds)
-    except subprocess.TimeoutExpired:
-        fail(f"{command[0]} timed out after {seconds} s")
-    with open(log, "w") as handle:
-        handle.write(result.stdout)
-    if result.returncode != 0:
-        tail = "\n".join(result.stdout.splitlines()[-10:])
-        fail(f"{command[0]} exited with {result.returncode} (log {log}):\n{tail}")
-    return result.stdout
+    return check_run.run(command, seconds, log, fail)
 
 
 # TOOLS AND INPUTS
