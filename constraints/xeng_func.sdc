@@ -48,11 +48,13 @@ set_output_delay {*}$outside -min 0 $visibility_outputs
 set_input_delay {*}$outside -max [expr {0.50 * $core_period}] [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
-# SCAN PORTS (core_clk)
-set_input_delay {*}$outside -max [expr {0.50 * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max [expr {0.50 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# SCAN PORTS OF CHAINS 0 TO 6 (core_clk)
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$outside -max [expr {0.50 * $core_period}] $core_scan_inputs
+set_input_delay {*}$outside -min 0 $core_scan_inputs
+set_output_delay {*}$outside -max [expr {0.50 * $core_period}] $core_scan_outputs
+set_output_delay {*}$outside -min 0 $core_scan_outputs
 
 # AXI4-LITE (s_axil, axil_clk)
 set outside [at_mean_arrival axil_clk]
@@ -64,6 +66,12 @@ set_input_delay {*}$outside -max [expr {0.40 * $axil_period}] $axil_inputs
 set_input_delay {*}$outside -min 0 $axil_inputs
 set_output_delay {*}$outside -max [expr {0.40 * $axil_period}] $axil_outputs
 set_output_delay {*}$outside -min 0 $axil_outputs
+
+# SCAN PORTS OF CHAIN 7 (axil_clk)
+set_input_delay {*}$outside -max [expr {0.50 * $axil_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$outside -max [expr {0.50 * $axil_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
 # The resets are asserted asynchronously and reach only the reset synchronizers, whose
