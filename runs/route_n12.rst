@@ -44,7 +44,7 @@ After it the SDC was read again with propagated clocks, and setup and hold were 
 
 Before hold repair the worst hold path ran from ``scan_en`` to the flops' SCE pins, because the flow leaves ``scan_en`` free with an input delay of 0 and the flops are clocked about 3 ns later.
 Repair put its buffers on the ``scan_en`` tree, so 578 cells cleared almost all of the 10,525 endpoints.
-``scan_out[7]`` is budgeted against ``core_clk`` in constraints/xeng_func.sdc, while chain 7 is clocked by ``axil_clk``, whose tree is about 2.7 ns earlier. The fix is to budget chain 7's ports on ``axil_clk``, and it is not yet applied.
+``scan_out[7]`` is budgeted against ``core_clk`` in constraints/xeng_func.sdc, while chain 7 is clocked by ``axil_clk``, whose tree is about 2.7 ns earlier. Chain 7's ports are now budgeted on ``axil_clk`` (commit after f9a098a), which the next clock tree run will show.
 
 The tree misses the insertion and skew limits. The stock builder treats the 234 clock gates and 9 SRAMs as macro sinks on a tree of their own and builds a separate tree behind every gate, and the ``axil_clk`` tree of 74 flops is not balanced to ``core_clk`` at all.
 The designed trunk from the southwest pin, the SRAM clock pins on the register tree and the balance of the two clocks are still to be written.
