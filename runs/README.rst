@@ -113,7 +113,7 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      -
      - -1.051 (fast)
      - 6,890
-     - 51,179 after the detailed router's second pass
+     - 8,658 when the detailed router was stopped after its eleventh pass
      -
      - route_n12.rst
    * - flow checks on bad inputs

@@ -82,10 +82,33 @@ After the second global route the estimated setup WNS was -1.819 ns and hold WNS
 Detailed routing
 ----------------
 
-The detailed router started from 94,303 violations after its first pass and 51,179 after the second, at about 15 minutes a pass on eight threads.
-The record of its end, the DRC count, the GDS and the sign-off run are not yet written, because the run had not finished when this record was written.
+The detailed router went from 94,303 violations after its first pass to 51,179, 47,412 and 11,584, and then stalled: 9,290, 9,142, 8,954, 8,855, 8,819 and 8,658 over the next passes, 2 to 4 minutes each on eight threads.
+We stopped it there. The last pass's count by kind and layer was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - short
+     - 20
+     - 5
+     - 6,900
+     - 297
+   * - metal spacing
+     - 26
+     - 0
+     - 692
+     - 718
+
+Four fifths of what is left are Metal4 shorts. Metal4 carries the SRAMs' own supply stripes across each macro, and the global router's overflow lay at the same macros, so signal wires on Metal4 over and beside the banks are the likely cause.
+The next pass should keep signal routing off Metal4 over the macros and give the pin edges more room, and then judge the result at global routing again.
+The wire length was 7.05 m with 768,631 vias. No GDS was written and the sign-off run was not started.
 
 Not checked
 -----------
 
-Nothing after global routing has been checked: no extraction, no sign-off timing, no antenna, DRC or LVS run.
+Nothing after detailed routing has been checked: no extraction, no sign-off timing, no antenna, DRC or LVS run.
