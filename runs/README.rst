@@ -113,7 +113,7 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      -
      - -1.051 (fast)
      - 6,890
-     - 8,658 when the detailed router was stopped after its eleventh pass
+     - 8,658 when the detailed router was stopped after its tenth pass
      -
      - route_n12.rst
    * - flow checks on bad inputs
