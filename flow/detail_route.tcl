@@ -6,7 +6,7 @@ read_guides $stage_dir/route.guide
 set report_dir $stage_dir/reports/route
 file mkdir $report_dir
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 1
+detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1 -or_seed 1
 
 # ANTENNAS
 # One round of repair and an incremental detailed route, as the check after routing finds them.

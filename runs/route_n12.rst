@@ -104,8 +104,10 @@ We stopped it there. The last pass's count by kind and layer was:
      - 692
      - 718
 
-Four fifths of what is left are Metal4 shorts. Metal4 carries the SRAMs' own supply stripes across each macro, and the global router's overflow lay at the same macros, so signal wires on Metal4 over and beside the banks are the likely cause.
-The next pass should keep signal routing off Metal4 over the macros and give the pin edges more room, and then judge the result at global routing again.
+Four fifths of what is left are Metal4 shorts.
+We first suspected signal wires on Metal4 over the banks, whose supply stripes are on Metal4.
+A global route with a Metal4 obstruction over every macro, run from the same clock tree database, changed Metal4's resources by only 38 tracks and gave the same overflow of 6,890, so the global router already kept Metal4 off the banks.
+Where the shorts lie is not known, because the router was stopped before it wrote its DRC report; the detailed route stage now writes one after every pass.
 The wire length was 7.05 m with 768,631 vias. No GDS was written and the sign-off run was not started.
 
 Not checked
