@@ -107,7 +107,10 @@ We stopped it there. The last pass's count by kind and layer was:
 Four fifths of what is left are Metal4 shorts.
 We first suspected signal wires on Metal4 over the banks, whose supply stripes are on Metal4.
 A global route with a Metal4 obstruction over every macro, run from the same clock tree database, changed Metal4's resources by only 38 tracks and gave the same overflow of 6,890, so the global router already kept Metal4 off the banks.
-Where the shorts lie is not known, because the router was stopped before it wrote its DRC report; the detailed route stage now writes one after every pass.
+The router was stopped before it wrote its DRC report, so we repeated its first two passes from the same global route with a report after each pass (20,018 violations listed after the second pass, 2,241 of them Metal4 shorts).
+Binned by 200 um squares, the Metal4 shorts lie in both bank columns between y = 800 and 1,200 um, at the lower pair of banks and their channel, and almost none at the upper pair.
+2,019 of the 2,241 name VDD or VSS, so signal wires run into the SRAMs' Metal4 supply stripes or the macro grid's vias where the lower banks meet their channel and the south band.
+That is the next thing to change, at the macro grid or with routing keep-outs along those edges, judged again at global routing and the first detailed passes.
 The wire length was 7.05 m with 768,631 vias. No GDS was written and the sign-off run was not started.
 
 Not checked

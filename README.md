@@ -55,5 +55,5 @@ Open items stand in `signoff/pending`, and the main ones are these.
 - The mutant check catches 25 of 30 mutants over all modules against a bar of 26. The survivors are argued in doc/testbench.rst.
 - At 7.27 ns the placed design misses by 0.317 ns in the resolver's write stage and the accept loop, which the ECO may not be able to recover by sizing.
 - The first clock tree misses the insertion limit (core flops up to 3.31 ns against 2.7 ns) and the skew limit, and the `axil_clk` tree is not balanced to `core_clk` (runs/route_n12.rst).
-- Global routing leaves 6,890 overflow at the SRAM pin edges, and the first detailed route stalled at 8,658 violations, most of them Metal4 shorts whose places are not yet known. No GDS has been written and the full sign-off has not run.
+- Global routing leaves 6,890 overflow at the SRAM pin edges, and the first detailed route stalled at 8,658 violations, most of them Metal4 shorts against the supply at the lower pair of banks. No GDS has been written and the full sign-off has not run.
 - R8, R12 and R13 of the review table are open until gate-level simulation and the routed sign-off run.
