@@ -32,9 +32,9 @@ macros_inputs = $(common_inputs) flow/macros.tcl
 pins_inputs = $(common_inputs) flow/pins.tcl
 scan_inputs = $(common_inputs) flow/scan.tcl
 pdn_inputs = $(common_inputs) flow/pdn.tcl
-global_place_inputs = $(common_inputs) flow/global_place.tcl
+global_place_inputs = $(common_inputs) flow/global_place.tcl flow/fences.tcl
 stitch_inputs = $(common_inputs) flow/stitch.tcl
-cts_inputs = $(common_inputs) flow/cts.tcl
+cts_inputs = $(common_inputs) flow/cts.tcl flow/clock_arrival.tcl
 global_route_inputs = $(common_inputs) flow/global_route.tcl
 route_inputs = $(common_inputs) flow/detail_route.tcl
 place_inputs = $(common_inputs) flow/detail_place.tcl
@@ -180,12 +180,43 @@ check-reset-x:
 	grep -q '^XCHECK FAIL m_axis_tvalid' $(CHECKS)/reset_xcheck_bad.log
 	@echo "reset_xcheck: passes on rtl/, fails on the patched copy"
 
+# CLOCK TREE
+# Insertion and skew at the slow corner over every register and SRAM clock pin; it must fail
+# with four delay cells in front of the farthest SRAM clock pin.
+CLOCK_DB ?= $(BUILD)/cts.odb
+.PHONY: check-clock-tree
+check-clock-tree: $(CLOCK_DB)
+	@mkdir -p $(CHECKS)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CHECKS)/clock_tree.rpt $(OPENROAD) scripts/check_clock_tree.tcl \
+		> $(CHECKS)/clock_tree.log 2>&1 || { tail -20 $(CHECKS)/clock_tree.log; exit 1; }
+	if CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CHECKS)/clock_tree_bad.rpt CLOCK_DAMAGE=tests/cases/clock_tree_late_sram.tcl \
+		$(OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_bad.log 2>&1; then \
+		echo "check_clock_tree passed a bad input"; exit 1; fi
+	grep -qE '^FAIL core_clk (insertion|skew)' $(CHECKS)/clock_tree_bad.rpt \
+		|| { echo "check_clock_tree did not reach its verdict on the bad input"; exit 1; }
+	@echo "check_clock_tree: passes on $(CLOCK_DB), fails with a late SRAM clock pin"
+
 # Each sign-off run empties its own folder, so every target has one.
 signoff-function:
 	signoff run signoff/xeng.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 signoff-early: $(BUILD)/global_place.odb
 	signoff run signoff/xeng.toml --early $(BUILD)/global_place.odb --out build/signoff/early
+
+# WHOLE SIGN-OFF
+# Rebuilds everything to the GDS, runs the whole sign-off in both modes and then the
+# project's own checks on the final database. The sign-off verdict decides the exit status,
+# after the own checks have run.
+SIGNOFF_OUT = build/signoff/xeng
+.PHONY: signoff
+signoff: $(BUILD)/final.gds
+	@mkdir -p $(CHECKS)
+	signoff run signoff/xeng.toml -j 8 --out $(SIGNOFF_OUT) > $(CHECKS)/signoff.log 2>&1; echo $$? > $(CHECKS)/signoff.status
+	tail -3 $(CHECKS)/signoff.log
+	$(MAKE) check-floorplan check-reset-x
+	$(MAKE) check-scan SCAN_DB=$(BUILD)/final.odb
+	$(MAKE) check-clock-tree CLOCK_DB=$(BUILD)/final.odb
+	test "$$(cat $(CHECKS)/signoff.status)" = 0
 
 cell-count:
 	REPORT=build/checks/cells_by_unit.txt yosys -q -c scripts/count_cells.tcl

@@ -1,16 +1,242 @@
 source flow/setup.tcl
+source flow/clock_arrival.tcl
 load_stage place
 estimate_parasitics -placement
 
-# CLOCK TREE
-# The kit's fanout limit of eight binds the tree too, so a leaf buffer drives at most eight
-# sinks. Clock wires are estimated on Metal4, where the trunk runs.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+
+proc pin_centre {bterm} {
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A buffer right after a clock port: it takes over every load of the port's net and drives
+# them on a new net. Written on the database, since insert_buffer refuses once parasitics
+# have been estimated.
+proc insert_root_buffer {port master_name name net_name x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "cell $master_name not found"
+    }
+    set net [[$block findBTerm $port] getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block $net_name]
+    $new_net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# SRAM CLOCK PINS
+# The tree builder puts macros on a tree of their own, which clocked the SRAMs and the 234
+# clock gates up to 3.26 ns late. The SRAM clock pins leave the clock net here and are hung
+# on the register tree beside their own registers once it is built.
+set core_net [[$block findBTerm core_clk] getNet]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] eq $core_net} {
+            lappend sram_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+if {[llength $sram_clock_pins] != 17} {
+    error "expected 17 SRAM clock pins on core_clk, found [llength $sram_clock_pins]"
+}
+
+# CORE_CLK TRUNK
+# The clock enters at the south edge near the southwest corner, about 1.5 mm from the sinks'
+# centre. A trunk of sg13g2_buf_16 every 400 um runs north from the pin and then east to the
+# centre, where the tree builder takes over.
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+foreach iterm [$core_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+}
+set centre_x [expr {round($sum_x / $sinks)}]
+set centre_y [expr {round($sum_y / $sinks)}]
+lassign [pin_centre [$block findBTerm core_clk]] pin_x pin_y
+set north [expr {$centre_y - $pin_y}]
+set east [expr {$centre_x - $pin_x}]
+set length [expr {abs($north) + abs($east)}]
+set spacing [expr {400 * $micron}]
+set trunk_count [expr {max(1, int(ceil(double($length) / $spacing)))}]
+puts [format "core_clk trunk: %d sinks, centre (%.0f, %.0f) um, %.0f um from the pin, %d buffers" \
+    $sinks [expr {$centre_x / $micron}] [expr {$centre_y / $micron}] [expr {$length / $micron}] $trunk_count]
+# Buffers are inserted from the centre back to the pin, each right after the port.
+for {set i $trunk_count} {$i >= 1} {incr i -1} {
+    set along [expr {double($length) * $i / $trunk_count}]
+    if {$along <= abs($north)} {
+        set x $pin_x
+        set y [expr {$pin_y + ($north >= 0 ? 1 : -1) * $along}]
+    } else {
+        set x [expr {$pin_x + ($east >= 0 ? 1 : -1) * ($along - abs($north))}]
+        set y $centre_y
+    }
+    set net_name [expr {$i == $trunk_count ? "core_clk_tap" : "core_clk_trunk_$i"}]
+    insert_root_buffer core_clk sg13g2_buf_16 core_clk_trunk_buf_$i $net_name $x $y
+}
+
+# CLOCK TREES
+# The tree builder works below the trunk's tap, under every clock gate and on axil_clk. The
+# kit's fanout limit of eight binds the tree too, so a leaf buffer drives at most eight sinks.
+# With a buffer every 150 um the register tree was sixteen sg13g2_buf_16 deep below the tap
+# and reached 3.35 ns; the tree's buffers stand 400 um apart instead.
+set tree_nets [list core_clk_tap axil_clk]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            lappend tree_nets [$net getName]
+        }
+    }
+}
+puts "clock tree nets: [llength $tree_nets]"
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 150 -apply_ndr none
+    -distance_between_buffers 400 -apply_ndr none
 repair_clock_nets
-detailed_placement
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM clock pin gets a buffer of the leaf's kind, fed from the net that feeds the leaf
+# buffer of the nearest register wired to that port's pins, so that the macro is clocked
+# no later than its capture registers.
+proc port_registers {macro port} {
+    # Registers wired to the port's pins, through repair buffers if need be.
+    set nets {}
+    foreach iterm [$macro getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![string match ${port}_* $name] || [string match *CLK $name]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+    set registers {}
+    set seen {}
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                set master [$inst getMaster]
+                if {$inst eq $macro || [$master isBlock]} {
+                    continue
+                }
+                if {[string match sg13g2_buf* [$master getName]]} {
+                    foreach pin [$inst getITerms] {
+                        if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net && [[$pin getNet] getSigType] eq "SIGNAL"} {
+                            lappend next [$pin getNet]
+                        }
+                    }
+                    continue
+                }
+                set clock_pin [$inst findITerm CLK]
+                if {[$master isSequential] && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"
+                        && ![string match sg13g2_slgcp* [$master getName]]} {
+                    dict set registers $inst 1
+                }
+            }
+        }
+        set nets $next
+    }
+    dict keys $registers
+}
+
+proc load_count {net} {
+    expr {[llength [$net getITerms]] - 1}
+}
+
+set hung 0
+foreach iterm $sram_clock_pins {
+    set macro [$iterm getInst]
+    set port [string index [[$iterm getMTerm] getName] 0]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set candidates {}
+    foreach register [port_registers $macro $port] {
+        lassign [$register getLocation] x y
+        lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $register]
+    }
+    if {![llength $candidates]} {
+        error "[$macro getName]/${port}_CLK: no register on the port"
+    }
+    # The nearest register whose leaf buffer's input net has room for one more buffer; failing
+    # that, the nearest whose leaf net has room for the pin itself.
+    set done 0
+    foreach mode {sibling leaf} {
+        foreach candidate [lsort -real -index 0 $candidates] {
+            set register [lindex $candidate 1]
+            set leaf_net [[$register findITerm CLK] getNet]
+            set leaf_driver ""
+            foreach other [$leaf_net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set leaf_driver [$other getInst]
+                }
+            }
+            if {$leaf_driver eq "" || ![string match sg13g2_buf* [[$leaf_driver getMaster] getName]]} {
+                continue
+            }
+            set parent_net [[$leaf_driver findITerm A] getNet]
+            if {$mode eq "sibling" && [load_count $parent_net] < 8} {
+                set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clk_buf_$hung]
+                set net [odb::dbNet_create $block sram_clk_net_$hung]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect $parent_net
+                [$buffer findITerm X] connect $net
+                $iterm connect $net
+                $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+                $buffer setPlacementStatus PLACED
+                puts [format "%s/%s_CLK: own buffer beside %s, fed from %s" [$macro getName] $port \
+                    [$register getName] [$parent_net getName]]
+                set done 1
+            } elseif {$mode eq "leaf" && [load_count $leaf_net] < 8} {
+                $iterm connect $leaf_net
+                puts [format "%s/%s_CLK: on the leaf net %s of %s" [$macro getName] $port \
+                    [$leaf_net getName] [$register getName]]
+                set done 1
+            }
+            if {$done} {
+                break
+            }
+        }
+        if {$done} {
+            break
+        }
+    }
+    if {!$done} {
+        error "[$macro getName]/${port}_CLK: no leaf of its registers has room"
+    }
+    incr hung
+}
+global_connect
+join_fences
+detailed_placement -max_displacement {2000 400}
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which the tree has just set, so the SDC
@@ -19,18 +245,53 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# AXIL_CLK BALANCE
+# axil_clk and core_clk are one source and are timed across as single-cycle paths, so the
+# axil_clk tree is delayed at its root until its registers' mean arrival meets core_clk's
+# at the slow corner. Buffers of the tree's own kind track it over the corners.
+set arrivals [clock_sink_arrivals {core_clk axil_clk} slow]
+set core_mean [mean_sink_arrival $arrivals core_clk]
+set axil_mean [mean_sink_arrival $arrivals axil_clk]
+lassign [pin_centre [$block findBTerm axil_clk]] axil_x axil_y
+set added 0
+while {$axil_mean < $core_mean - 0.05} {
+    if {$added >= 60} {
+        error "axil_clk balance: still [expr {$core_mean - $axil_mean}] ns short after $added buffers"
+    }
+    insert_root_buffer axil_clk sg13g2_buf_4 axil_clk_delay_$added axil_clk_delay_net_$added \
+        $axil_x [expr {$axil_y + 20 * $micron}]
+    incr added
+    estimate_parasitics -placement
+    set arrivals [clock_sink_arrivals {core_clk axil_clk} slow]
+    set axil_mean [mean_sink_arrival $arrivals axil_clk]
+}
+puts [format "axil_clk balance: %d buffers, mean arrival %.3f ns against core_clk %.3f ns (slow)" \
+    $added $axil_mean $core_mean]
+join_fences
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+
 # REPAIR
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 30 -max_passes 10 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
-detailed_placement
+join_fences
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
 set report_dir $stage_dir/reports/cts
 file mkdir $report_dir
+estimate_parasitics -placement
 puts [format "after the tree: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+set arrivals [clock_sink_arrivals {core_clk axil_clk} slow]
+set times {}
+dict for {pin value} $arrivals {
+    lappend times [lindex $value 1]
+}
+puts [format "clock sinks: %d, arrival %.3f to %.3f ns (slow, placement parasitics)" \
+    [dict size $arrivals] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 report_clock_skew -setup -corner slow > $report_dir/skew.rpt
 report_clock_min_period > $report_dir/min_period.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \

@@ -3,10 +3,14 @@ load_stage stitch
 estimate_parasitics -placement
 
 # REPAIR AND LEGALIZE
+# A cell left over a bank whose nearest free rows lie in another pair's channel may have to
+# travel far, so the legalizer may look further than its default.
 repair_design
-detailed_placement
-repair_timing -setup -skip_last_gasp -repair_tns 50 -max_passes 10 -max_utilization 70
-detailed_placement
+join_fences
+detailed_placement -max_displacement {2000 400}
+repair_timing -setup -repair_tns 50 -max_passes 20 -max_utilization 70
+join_fences
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 global_connect
 check_placement -verbose

@@ -1,12 +1,36 @@
 source flow/setup.tcl
 load_stage pdn
 check_constraints
+source flow/fences.tcl
+
+# CHANNEL CELLS
+# Each pair's cells are placed in its channel first and held there under a placement
+# blockage, so that the global placer puts no other cell in the channels.
+set channels [fence_channels]
+set channel_blockages {}
+dict for {name channel} $channels {
+    set placed [preplace_channel $channel]
+    lappend channel_blockages [odb::dbBlockage_create $block {*}[dict get $channel box]]
+    puts "fence $name: $placed cells placed in the channel"
+}
 
 # GLOBAL PLACEMENT
 # Timing-driven: without it the slot table, the resolver and the generators spread apart and
 # the accept loop between them missed by 1 to 2 ns. The placer's virtual repair stalled while
 # the flow held scan_en by case analysis, and finishes in about 13 minutes with it free.
-set density 0.60
+# With the channels blocked, the cells need at least 61% of the free area.
+set density 0.62
 global_placement -density $density -routability_driven -timing_driven -pad_left 1 -pad_right 1
+
+# The channels open again, each to its own cells only.
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+dict for {name channel} $channels {
+    foreach inst [dict get $channel members] {
+        $inst setPlacementStatus PLACED
+    }
+}
+create_fence_regions $channels
 
 save_stage global_place

@@ -4,18 +4,20 @@ set ::clock_tree_built 1
 read_constraints
 
 # LAYERS
-# Signals on Metal2 to Metal5, with a fifth of each layer's tracks held back, so that the
-# detailed router has room around the SRAM pin rows.
+# Signals on Metal2 to Metal5. Metal2 carries the cells' pin access and the SRAM pins, so
+# most of its tracks are held back from global routing; Metal3 half, the upper layers a
+# sixth. With a flat fifth held back the detailed router crowded Metal2 and Metal3.
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.2
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 set report_dir $stage_dir/reports/route
 file mkdir $report_dir
-# Nine tenths of the overflow of the first run lay in tiles of no capacity at the SRAMs' pin
-# edges, where the pins sit inside the macro outline and only the detailed router can reach
-# them, and fifty rounds of rip-up did not move it. Global routing therefore stops after ten
-# rounds and leaves the rest to the detailed router, whose DRC count then decides.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
+# The overflow of the first runs lay over the lower banks, crossed by about 350 nets between
+# the channels and the south band; the channel fences now keep those cells apart. Any
+# overflow left is reported and judged here before the detailed router starts.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 write_guides $stage_dir/route.guide
 
 # ANTENNAS

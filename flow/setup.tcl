@@ -28,9 +28,12 @@ proc read_constraints {} {
     }
 
     # The flow leaves scan_en free, so that repair buffers its ten thousand loads and hold
-    # repair sees the shift paths. Sign-off holds it at 0 in the func mode.
+    # repair sees the shift paths. Sign-off holds it at 0 in the func mode and times it in
+    # the shift mode, where 24 of the 40 ns are left after the input budget. The flow asks
+    # only that its tree settle within one functional period: with half a period as input
+    # delay, scan enable paths made up most of the placed design's setup misses.
     unset_case_analysis [get_ports scan_en]
-    set_input_delay -clock core_clk -max [expr {0.5 * $::core_period}] [get_ports scan_en]
+    set_input_delay -clock core_clk -max 0 [get_ports scan_en]
     set_input_delay -clock core_clk -min 0 [get_ports scan_en]
 }
 
@@ -54,4 +57,63 @@ proc check_constraints {} {
     if {[string trim $log] ne ""} {
         error "check_setup found problems"
     }
+}
+
+# Cells that repair or the tree add inside a channel fence join its group before they are
+# legalized, so that they stay beside the bank pins that they serve (flow/fences.tcl). So do
+# cells left over a bank at the end of global placement, whose nearest legal rows are in
+# the channel that the bank faces.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set fences {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend fences [list [lindex [$region getGroups] 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set joined 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set over_macro 0
+        foreach macro $macros {
+            if {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax]
+                    && [$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]} {
+                set over_macro 1
+                break
+            }
+        }
+        set best ""
+        set best_distance 1e30
+        foreach fence $fences {
+            lassign $fence group x1 y1 x2 y2
+            set dx [expr {max(0, max($x1 - [$box xMax], [$box xMin] - $x2))}]
+            set dy [expr {max(0, max($y1 - [$box yMax], [$box yMin] - $y2))}]
+            set distance [expr {$dx + $dy}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $group
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        if {$best_distance == 0 || ($over_macro && $best_distance < 150000)} {
+            $best addInst $inst
+            incr joined
+            if {$over_macro} {
+                incr moved
+            }
+        }
+    }
+    puts "join_fences: $joined cells joined a channel fence, $moved of them from over a bank"
 }
