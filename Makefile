@@ -37,7 +37,7 @@ stitch_inputs = $(common_inputs) flow/stitch.tcl
 cts_inputs = $(common_inputs) flow/cts.tcl flow/clock_arrival.tcl
 global_route_inputs = $(common_inputs) flow/global_route.tcl
 route_inputs = $(common_inputs) flow/detail_route.tcl
-place_inputs = $(common_inputs) flow/detail_place.tcl
+place_inputs = $(common_inputs) flow/detail_place.tcl flow/mouths.tcl
 
 # A stamp is rewritten only when the content of its inputs changes, so a file that is
 # touched but not changed redoes nothing.
@@ -198,7 +198,7 @@ check-clock-tree: $(CLOCK_DB)
 
 # Each sign-off run empties its own folder, so every target has one.
 signoff-function:
-	signoff run signoff/xeng.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run signoff/xeng.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 signoff-early: $(BUILD)/global_place.odb
 	signoff run signoff/xeng.toml --early $(BUILD)/global_place.odb --out build/signoff/early

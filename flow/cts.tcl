@@ -100,6 +100,43 @@ for {set i $trunk_count} {$i >= 1} {incr i -1} {
 # With a buffer every 150 um the register tree was sixteen sg13g2_buf_16 deep below the tap
 # and reached 3.35 ns; the tree's buffers stand 400 um apart instead.
 set tree_nets [list core_clk_tap axil_clk]
+
+# CHANNEL CLOCKS
+# The tree builder ignores the banks, and a branch from the band below a bank into its
+# channel crossed it where no track runs. Each channel's registers therefore hang on a
+# buffer at the channel's mouth, and the builder makes a tree below it inside the channel.
+set tap_net [$block findNet core_clk_tap]
+set core [$block getCoreArea]
+foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set box [lindex [$region getBoundaries] 0]
+    set x [expr {[$box xMin] == [$core xMin] ? [$box xMax] - 5000 : [$box xMin] + 5000}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sinks {}
+    foreach iterm [$tap_net getITerms] {
+        if {[[$iterm getInst] getGroup] eq $group && [$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    if {![llength $sinks]} {
+        error "[$region getName]: no register on core_clk"
+    }
+    set name [$region getName]_clk
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_buf]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $group addInst $buffer
+    lappend tree_nets $name
+    puts "[$region getName]: [llength $sinks] registers on a buffer at the mouth"
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         set net [[$inst findITerm GCLK] getNet]
@@ -273,7 +310,7 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 30 -max_passes 10 -max_utilization 70
+repair_timing -setup -skip_buffer_removal -skip_last_gasp -repair_tns 30 -max_passes 10 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 join_fences
 detailed_placement -max_displacement {2000 400}

@@ -1,5 +1,8 @@
 source flow/setup.tcl
+source flow/mouths.tcl
 load_stage stitch
+absorb_into_fences
+buffer_fence_mouths
 estimate_parasitics -placement
 
 # REPAIR AND LEGALIZE
@@ -8,7 +11,7 @@ estimate_parasitics -placement
 repair_design
 join_fences
 detailed_placement -max_displacement {2000 400}
-repair_timing -setup -repair_tns 50 -max_passes 20 -max_utilization 70
+repair_timing -setup -skip_buffer_removal -repair_tns 50 -max_passes 20 -max_utilization 70
 join_fences
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring

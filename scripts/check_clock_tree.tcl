@@ -65,6 +65,7 @@ lappend lines "database: $db_file"
 lappend lines "parasitics: $parasitics"
 lappend lines "corner: slow; limits: insertion $max_insertion ns, skew $max_skew ns"
 set per_clock {}
+set sram_count {}
 foreach pin $expected {
     if {![dict exists $arrivals $pin]} {
         lappend failures "$pin: no propagated clock arrival"
@@ -81,7 +82,13 @@ foreach clock {core_clk axil_clk} {
     set sorted [lsort -real -index 0 [dict get $per_clock $clock]]
     lassign [lindex $sorted 0] early early_pin
     lassign [lindex $sorted end] late late_pin
-    set sram [lsearch -all -inline -regexp $sorted {_CLK$}]
+    set sram {}
+    foreach entry $sorted {
+        if {[regexp {/[AB]_CLK$} [lindex $entry 1]]} {
+            lappend sram $entry
+        }
+    }
+    dict set sram_count $clock [llength $sram]
     set skew [expr {$late - $early}]
     lappend lines [format "%s: %d sinks (%d SRAM clock pins), insertion %.3f to %.3f ns, skew %.3f ns" \
         $clock [llength $sorted] [llength $sram] $early $late $skew]
@@ -97,8 +104,8 @@ foreach clock {core_clk axil_clk} {
         lappend failures [format "%s skew %.3f ns over %.1f ns" $clock $skew $max_skew]
     }
 }
-if {[dict exists $per_clock core_clk] && [llength [lsearch -all -regexp [dict get $per_clock core_clk] {_CLK$}]] != 17} {
-    lappend failures "core_clk reaches [llength [lsearch -all -regexp [dict get $per_clock core_clk] {_CLK$}]] SRAM clock pins, not 17"
+if {![dict exists $sram_count core_clk] || [dict get $sram_count core_clk] != 17} {
+    lappend failures "core_clk does not reach all 17 SRAM clock pins"
 }
 
 file mkdir [file dirname $report_file]
