@@ -6,13 +6,17 @@ read_guides $stage_dir/route.guide
 set report_dir $stage_dir/reports/route
 file mkdir $report_dir
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1 -or_seed 1
+# A pass that must end early, however dirty, sets DRT_END_ITER and DRT_ANTENNA_END_ITER; the
+# records say when they were set.
+set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
+set antenna_end_iter [expr {[info exists ::env(DRT_ANTENNA_END_ITER)] ? $::env(DRT_ANTENNA_END_ITER) : 16}]
+detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter $end_iter -verbose 1 -or_seed 1
 
 # ANTENNAS
 # One round of repair and an incremental detailed route, as the check after routing finds them.
 check_antennas -report_file $report_dir/antenna_first.rpt
 if {[repair_antennas -ratio_margin 30]} {
-    detailed_route -output_drc $report_dir/drc_after_antennas.rpt -droute_end_iter 16 -verbose 1 -or_seed 1
+    detailed_route -output_drc $report_dir/drc_after_antennas.rpt -droute_end_iter $antenna_end_iter -verbose 1 -or_seed 1
 }
 check_antennas -report_file $report_dir/antenna.rpt
 
