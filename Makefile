@@ -96,6 +96,8 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(BUILD)/route.stamp
 # GDS
 # KLayout streams the routed DEF with the kit's cell and SRAM layouts. Its technology file
 # is generated beside the DEF, because the LEF paths in it count from the DEF's folder.
+# The SRAM LEFs also define bit-cell kit macros that no instance uses and that have no
+# layout of their own; they may stay empty.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
@@ -109,7 +111,7 @@ $(BUILD)/final.gds: $(BUILD)/route.odb
 		--output $(BUILD)/klayout.lyt --lef-files $(BUILD)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
 		--reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map > $(LOGS)/klayout_tech.log 2>&1
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=xeng -rd in_def=$(BUILD)/final.def \
+	QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=xeng -rd in_def=$(BUILD)/final.def \
 		-rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1
 
@@ -188,13 +190,15 @@ CLOCK_DB ?= $(BUILD)/cts.odb
 check-clock-tree: $(CLOCK_DB)
 	@mkdir -p $(CHECKS)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CHECKS)/clock_tree.rpt $(OPENROAD) scripts/check_clock_tree.tcl \
-		> $(CHECKS)/clock_tree.log 2>&1 || { tail -20 $(CHECKS)/clock_tree.log; exit 1; }
+		> $(CHECKS)/clock_tree.log 2>&1; echo $$? > $(CHECKS)/clock_tree.status
+	grep -E '^(FAIL|CLOCK TREE)' $(CHECKS)/clock_tree.rpt
 	if CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CHECKS)/clock_tree_bad.rpt CLOCK_DAMAGE=tests/cases/clock_tree_late_sram.tcl \
 		$(OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_bad.log 2>&1; then \
 		echo "check_clock_tree passed a bad input"; exit 1; fi
-	grep -qE '^FAIL core_clk (insertion|skew)' $(CHECKS)/clock_tree_bad.rpt \
-		|| { echo "check_clock_tree did not reach its verdict on the bad input"; exit 1; }
-	@echo "check_clock_tree: passes on $(CLOCK_DB), fails with a late SRAM clock pin"
+	grep -qE '^FAIL core_clk insertion .* at g_bank.*7.*u_macro/B_CLK' $(CHECKS)/clock_tree_bad.rpt \
+		|| { echo "check_clock_tree did not name the late SRAM clock pin"; exit 1; }
+	@echo "check_clock_tree: fails with a late SRAM clock pin, naming it"
+	test "$$(cat $(CHECKS)/clock_tree.status)" = 0
 
 # Each sign-off run empties its own folder, so every target has one.
 signoff-function:
@@ -206,12 +210,13 @@ signoff-early: $(BUILD)/global_place.odb
 # WHOLE SIGN-OFF
 # Rebuilds everything to the GDS, runs the whole sign-off in both modes and then the
 # project's own checks on the final database. The sign-off verdict decides the exit status,
-# after the own checks have run.
+# after the own checks have run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/xeng
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: $(BUILD)/final.gds
 	@mkdir -p $(CHECKS)
-	signoff run signoff/xeng.toml -j 8 --out $(SIGNOFF_OUT) > $(CHECKS)/signoff.log 2>&1; echo $$? > $(CHECKS)/signoff.status
+	signoff run signoff/xeng.toml $(SIGNOFF_ARGS) -j 8 --out $(SIGNOFF_OUT) > $(CHECKS)/signoff.log 2>&1; echo $$? > $(CHECKS)/signoff.status
 	tail -3 $(CHECKS)/signoff.log
 	$(MAKE) check-floorplan check-reset-x
 	$(MAKE) check-scan SCAN_DB=$(BUILD)/final.odb

@@ -12,8 +12,22 @@ set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 6
 set antenna_end_iter [expr {[info exists ::env(DRT_ANTENNA_END_ITER)] ? $::env(DRT_ANTENNA_END_ITER) : 16}]
 detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter $end_iter -verbose 1 -or_seed 1
 
+save_stage route_drt
+
 # ANTENNAS
 # One round of repair and an incremental detailed route, as the check after routing finds them.
+# The channel fences end here: the repair legalizes its diodes beside the pins that they
+# guard, inside the channels too, and with the fences in place that failed (DPL-0036).
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 check_antennas -report_file $report_dir/antenna_first.rpt
 if {[repair_antennas -ratio_margin 30]} {
     detailed_route -output_drc $report_dir/drc_after_antennas.rpt -droute_end_iter $antenna_end_iter -verbose 1 -or_seed 1
