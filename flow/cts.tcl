@@ -156,8 +156,34 @@ repair_clock_nets
 # Each SRAM clock pin gets a buffer of the leaf's kind, fed from the net that feeds the leaf
 # buffer of the nearest register wired to that port's pins, so that the macro is clocked
 # no later than its capture registers.
+# Whether a register's clock comes through buffers only, with no clock gate on the way.
+proc ungated {register} {
+    set net [[$register findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Registers wired to the port's pins and clocked without a gate: the read capture registers
+# for port B, the write registers for port A. Registers wired straight to a pin come first;
+# failing those, the search goes through buffers, up to four deep.
 proc port_registers {macro port} {
-    # Registers wired to the port's pins, through repair buffers if need be.
     set nets {}
     foreach iterm [$macro getITerms] {
         set name [[$iterm getMTerm] getName]
@@ -169,9 +195,9 @@ proc port_registers {macro port} {
             lappend nets $net
         }
     }
-    set registers {}
     set seen {}
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 5 && [llength $nets]} {incr depth} {
+        set registers {}
         set next {}
         foreach net $nets {
             if {[dict exists $seen $net]} {
@@ -186,22 +212,25 @@ proc port_registers {macro port} {
                 }
                 if {[string match sg13g2_buf* [$master getName]]} {
                     foreach pin [$inst getITerms] {
-                        if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net && [[$pin getNet] getSigType] eq "SIGNAL"} {
-                            lappend next [$pin getNet]
+                        set pin_net [$pin getNet]
+                        if {$pin_net ne "NULL" && $pin_net ne $net && [$pin_net getSigType] eq "SIGNAL"} {
+                            lappend next $pin_net
                         }
                     }
                     continue
                 }
-                set clock_pin [$inst findITerm CLK]
-                if {[$master isSequential] && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"
-                        && ![string match sg13g2_slgcp* [$master getName]]} {
+                if {[$master isSequential] && ![string match sg13g2_slgcp* [$master getName]]
+                        && [$inst findITerm CLK] ne "NULL" && [ungated $inst]} {
                     dict set registers $inst 1
                 }
             }
         }
+        if {[dict size $registers]} {
+            return [dict keys $registers]
+        }
         set nets $next
     }
-    dict keys $registers
+    return {}
 }
 
 proc load_count {net} {

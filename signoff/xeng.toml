@@ -36,12 +36,6 @@ from = ["core_rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, asserted asynchronously and released through the reset synchronizers"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "axil_rst_n"]
-modes = ["func"]
-reason = "the clear outputs of the reset synchronizers sample each reset through two plain flops"
-
 
 # PORT ELECTRICAL AND SHIFT BUDGETS
 # Every port is driven by sg13g2_buf_4 and loaded with 10 fF in both modes, as the SDC sets.
@@ -50,9 +44,32 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# In the func mode the scan ports keep half of their chain's clock period outside, as the SDC sets.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # Shift mode runs both clocks at 40 ns, and the functional budgets are kept as fractions of it.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0, 16]
 output_ns = [0, 16]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "a response is OKAY (00) or SLVERR (10), so bit 0 is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[18]", "s_axil_rdata[19]", "s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[22]", "s_axil_rdata[23]", "s_axil_rdata[24]", "s_axil_rdata[25]", "s_axil_rdata[26]", "s_axil_rdata[27]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[30]", "s_axil_rdata[31]"]
+reason = "no register or list entry is wider than 16 bits, so read data bits 31 to 16 are always 0 (doc/interface.rst)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb"]
+reason = "every write writes the whole register, so the byte strobes are not read (doc/interface.rst)"
