@@ -116,6 +116,69 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 8,658 when the detailed router was stopped after its tenth pass
      -
      - route_n12.rst
+   * - fenced placement, 7.58 ns (594551f and later)
+     - detailed placement
+     - -0.034
+     - -0.111
+     - -0.192 (fast, ideal clocks)
+     -
+     - not routed
+     - 2,183,313 (with macros)
+     - channels.rst
+   * - the same database timed at 7.27 ns
+     - detailed placement
+     - -0.335
+     - -11.127
+     - -0.192 (fast, ideal clocks)
+     -
+     - not routed
+     -
+     - channels.rst
+   * - global route with fences, no mouth buffers (scratch)
+     - global routing
+     - -1.230
+     -
+     - -0.239 (fast)
+     - 4,852
+     - not routed
+     -
+     - channels.rst
+   * - first full pass (4bbd2ac): tree
+     - clock tree
+     - -0.105
+     -
+     - +0.008 (fast)
+     -
+     - not routed
+     -
+     - first_full_pass.rst
+   * - first full pass (4bbd2ac): global route
+     - global routing
+     - -0.608
+     -
+     - -0.449 (fast)
+     - 4,857
+     -
+     -
+     - first_full_pass.rst
+   * - first full pass (4bbd2ac): routed, extracted, sign-off timing
+     - GDS and whole sign-off
+     - -0.539
+     - -5.389
+     - -0.267 (typical), -0.213 (slow)
+     - 4,857 at global routing
+     - 7,255 (router); 12 LVS shorts; 12 antenna nets
+     - 2,183,313 placed (with macros)
+     - first_full_pass.rst
+   * - mouth buffers outside the channels (scratch, not taken)
+     - global routing
+     -
+     -
+     -
+     - 6,092
+     -
+     -
+     - channels.rst
    * - flow checks on bad inputs
      - each stops where intended
      -

@@ -91,3 +91,33 @@ Not covered
 * The shift simulation has no delays, so hold on the scan paths is left to the sign-off timing in the shift mode. Capture with ``scan_en`` at 0 and ``scan_mode`` at 1 is not simulated.
 * Icarus makes some always_comb processes of xeng_slots and xeng_resolver sensitive to whole vectors ("constant selects in always_* processes are not fully supported"). The simulation still settles.
 * RTL simulation takes the else branch on an X condition, so an X on a condition inside the design can be hidden. The check covers one stimulus and is no proof. Gate-level runs from random starts are the sign-off's own.
+
+Clock insertion and skew
+------------------------
+
+``scripts/check_clock_tree.tcl`` loads a database (``CLOCK_DB``), reads the functional SDC with propagated clocks and either a slow-corner SPEF (``CLOCK_SPEF``) or the placement estimate, and takes the latest arrival of the rising edge at the slow corner at every register clock pin and every SRAM clock pin (``A_CLK``, ``B_CLK``) from the timer's clock paths; the clock gates' own clock pins are tree nodes, not sinks.
+Each clock must reach every such pin, core_clk all 17 SRAM clock pins, and each clock's latest arrival must be at most 2.7 ns and its spread at most 0.6 ns.
+A pin without an arrival, a missing database or SPEF, or a crash fails.
+``make check-clock-tree`` runs it on the database and then on a copy damaged by tests/cases/clock_tree_late_sram.tcl (four delay cells in front of bank 7's read clock pin), which must fail and name that pin; its exit status is the first run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database (commit 4bbd2ac)
+     - parasitics
+     - core_clk insertion, skew (ns)
+     - verdict
+   * - build/flow/cts.odb
+     - placement estimate
+     - 2.091 to 2.874, 0.783
+     - fails both limits
+   * - the same with four delay cells before bank 7's ``B_CLK``
+     - placement estimate
+     - up to 4.925 at ``g_bank[7]...u_macro/B_CLK``, 2.833
+     - fails, naming the pin
+   * - build/flow/final.odb
+     - sign-off run's slow SPEF
+     - 1.964 to 3.155, 1.191
+     - fails both limits
+
+The first run of the script counted 1 of 17 SRAM clock pins, because it matched pin names against the string form of a list whose elements carry braces; the count now reads each entry's pin name.

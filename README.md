@@ -3,24 +3,33 @@
 XENG is the sparse-baseline cross-correlator of one sub-band of the array's correlator ASIC, built in IHP SG13G2.
 Each fill brings 64 complex samples from each of 32 stations on a 128-bit AXI4-Stream, and the block correlates a programmed list of up to 256 station pairs, giving one 24-bit complex visibility per baseline and fill on a 64-bit AXI4-Stream.
 It is one flat level, `xeng`, planned at about 33,000 standard cells, with nine kit SRAMs: eight two-port 256x32 channel-buffer banks and one single-port 256x16 baseline list.
-At 12 baselines in flight it synthesizes to 64,591 cells (see Open items).
+At 12 baselines in flight it synthesizes to 65,225 cells (see Open items).
 
-![placed layout](runs/place_7p58.png)
+![routed layout](runs/route_first_pass.png)
 
 ## Targets and results
 
-Timing before the clock tree is with ideal clocks and placement parasitics, so those figures are estimates.
+Figures before extraction are estimates: placement and the tree stage use placement parasitics, global routing its own. The routed figures come from the sign-off run on the database that commit 4bbd2ac builds (runs/first_full_pass.rst); the RTL is that of c31a817.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 132 MHz (7.58 ns), placed WNS no worse than -0.38 ns | placed WNS -0.017 ns, TNS -0.078 ns, slow corner (estimate) | runs/placement_n12.rst |
-| core clock after the ECO | 137.5 MHz (7.27 ns) | placed WNS -0.317 ns, TNS -17.9 ns (estimate) | runs/placement_n12.rst |
-| fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 | doc/testbench.rst |
-| standard cells | about 33,000 | 64,591 at N = 12 (buffers and ties aside) | runs/synthesis_n12.rst |
-| starting utilization | 50% | 50%, core 2304.00 x 1648.08 um | runs/synthesis_n12.rst |
-| outline | 1.4:1, long side east-west | 1.4:1 | runs/synthesis_n12.rst |
-| clock insertion delay, skew | 2.7 ns, 0.6 ns | not yet built | |
-| static IR drop | 3% per rail | not yet built | |
+| core clock | 132 MHz (7.58 ns) | placed WNS -0.034 ns (estimate); routed and extracted: setup WNS -0.539 ns at the slow corner, 35 endpoints; hold -0.213 ns slow, -0.267 ns typical | runs/channels.rst, runs/first_full_pass.rst |
+| core clock after the ECO | 137.5 MHz (7.27 ns) | placed WNS -0.335 ns, TNS -11.1 ns (estimate) | runs/channels.rst |
+| fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | doc/testbench.rst |
+| standard cells | about 33,000 | 65,225 at N = 12 (buffers and ties aside) | runs/first_full_pass.rst |
+| starting utilization | 50% | 50.00%, core 2312.16 x 1651.86 um | runs/first_full_pass.rst |
+| die outline | 1.4:1, long side east-west | 2332.32 x 1674.54 um, 3,905,563 um2 | runs/first_full_pass.rst |
+| clock insertion delay | at most 2.7 ns, slow corner, every sink | 1.964 to 3.155 ns over 9,729 core_clk sinks with the 17 SRAM clock pins (extracted) | runs/first_full_pass.rst |
+| clock skew | at most 0.6 ns | 1.191 ns (core_clk, extracted); axil_clk 0.029 ns, balanced to core_clk | runs/first_full_pass.rst |
+| line and branch coverage | 90% | 100% of lines, 99.3% of branches | sign-off coverage check |
+| routing | clean | 7,255 violations left by the detailed router, most of them Metal4 shorts against the supply at the east banks | runs/first_full_pass.rst |
+| static IR drop | 3% per rail | not measured: the workload fails on the final netlist | runs/first_full_pass.rst |
+
+## RTL freeze
+
+The RTL is frozen at commit c31a817; `rtl/` has not changed since.
+A later RTL change needs a reason from a report, a review or a failing test, and its commit message names it.
+The die outline above is what that netlist and the 50% starting utilization give (flow/floorplan.tcl), and is the outline to lock as a goal: die_area_um2 = 3,905,563, width 2332.32 um, height 1674.54 um.
 
 ## Documents
 
@@ -42,18 +51,19 @@ Sign-off is the installed command `signoff`, configured in `signoff/xeng.toml`; 
 make test
 ```
 
-runs the model's tests, the structural check of the handshake and list clears (on the RTL and on a bad copy that it must reject), `signoff run signoff/xeng.toml --only lock,design,bench,mutants`, the flow from synthesis through global placement and scan stitching with its checks and the floorplan and scan-chain check, and `signoff run --early` on the placed database.
+runs the model's tests, the structural check of the handshake and list clears (on the RTL and on a bad copy that it must reject), the four-state reset check, `signoff run signoff/xeng.toml --only lock,design,bench,coverage,mutants`, the flow from synthesis through global placement and scan stitching with the floorplan and scan-chain check, `signoff run --early` on the placed database and the scan shift simulation of the stitched chains.
 CI runs the same command through `.ci/run`.
-`make place` continues through detailed placement with timing reports, and `make route` and `make gds` through the clock tree, routing and the GDS.
+
+`make place` continues through detailed placement with timing reports, `make route` and `make gds` through the clock tree, routing and the GDS.
+`make signoff` rebuilds everything from a clean checkout to the GDS, runs `signoff run signoff/xeng.toml` whole (both modes, `func` and `shift`, at the slow, typical and fast corners) and then the project's own checks on the final database: the floorplan and scan-chain check, the four-state reset check, the scan shift simulation through all eight chains, and the clock insertion and skew check (`make check-clock-tree`). Each own check is also run on a bad input that it must reject (runs/own_checks.rst). Its exit status is the sign-off verdict's.
 
 ## Open items
 
-The design is not signed off, and its routing is not finished.
-Open items stand in `signoff/pending`, and the main ones are these.
+The design is not signed off. Every miss of the sign-off run stands in `signoff/pending` with its figure and cause, and the main ones are these.
 
-- The design has 64,591 cells at N = 12 against the specification's about 33,000. The pairing buffer (48 entries of two words, each half written from any of eight banks), the 32 multipliers and the bank queues take most of them, and N = 8 would miss the fill time (runs/synthesis_n12.rst). The locked limit of 66,000 cells allows 99,000, which we take to misstate the specification (`limits-cells`).
+- The SRAM clock pin of bank 0's read port was hung on a gated leaf of the clock tree, so bank 0 reads wrong data in the final netlist: equivalence, the RTL comparison, gate-level simulation, power and IR fail on it. flow/cts.tcl now takes only registers wired straight to the port and clocked without a gate (commit after 4bbd2ac); that script has not yet been run through routing.
+- The detailed router left 7,255 violations, 5,951 of them Metal4 shorts, most against VDD and VSS over and between the east banks, and LVS finds 12 shorts. The channels carry 694 nets out through their mouths and are too narrow for them, and the global router still crosses the banks, over which no vertical track runs (runs/channels.rst).
+- The clock tree misses insertion (3.155 ns) and skew (1.191 ns); the registers behind a channel's mouth buffer and behind clock gates come last.
+- Routed setup misses by 0.539 ns on the resolver's issue address, and hold by up to 0.267 ns.
+- The design has 65,225 cells at N = 12 against the specification's about 33,000 (runs/synthesis_n12.rst). The locked limit of 66,000 cells allows 99,000, which we take to misstate the specification (`limits-cells`).
 - The mutant check catches 25 of 30 mutants over all modules against a bar of 26. The survivors are argued in doc/testbench.rst.
-- At 7.27 ns the placed design misses by 0.317 ns in the resolver's write stage and the accept loop, which the ECO may not be able to recover by sizing.
-- The first clock tree misses the insertion limit (core flops up to 3.31 ns against 2.7 ns) and the skew limit, and the `axil_clk` tree is not balanced to `core_clk` (runs/route_n12.rst).
-- Global routing leaves 6,890 overflow at the SRAM pin edges, and the first detailed route stalled at 8,658 violations, most of them Metal4 shorts against the supply at the lower pair of banks. No GDS has been written and the full sign-off has not run.
-- R8, R12 and R13 of the review table are open until gate-level simulation and the routed sign-off run.
