@@ -34,10 +34,10 @@ scan_inputs = $(common_inputs) flow/scan.tcl
 pdn_inputs = $(common_inputs) flow/pdn.tcl
 global_place_inputs = $(common_inputs) flow/global_place.tcl flow/fences.tcl
 stitch_inputs = $(common_inputs) flow/stitch.tcl
-cts_inputs = $(common_inputs) flow/cts.tcl flow/clock_arrival.tcl
+cts_inputs = $(common_inputs) flow/cts.tcl flow/clock_arrival.tcl flow/netedit.tcl
 global_route_inputs = $(common_inputs) flow/global_route.tcl
 route_inputs = $(common_inputs) flow/detail_route.tcl
-place_inputs = $(common_inputs) flow/detail_place.tcl flow/mouths.tcl
+place_inputs = $(common_inputs) flow/detail_place.tcl flow/mouths.tcl flow/netedit.tcl
 
 # A stamp is rewritten only when the content of its inputs changes, so a file that is
 # touched but not changed redoes nothing.

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clock_arrival.tcl
+source flow/netedit.tcl
 load_stage place
 estimate_parasitics -placement
 
@@ -12,28 +13,11 @@ proc pin_centre {bterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A buffer right after a clock port: it takes over every load of the port's net and drives
-# them on a new net. Written on the database, since insert_buffer refuses once parasitics
-# have been estimated.
+# A buffer right after a clock port takes over every load of the port's net. Written on the
+# database, since insert_buffer refuses once parasitics have been estimated.
 proc insert_root_buffer {port master_name name net_name x y} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "cell $master_name not found"
-    }
-    set net [[$block findBTerm $port] getNet]
-    set buffer [odb::dbInst_create $block $master $name]
-    set new_net [odb::dbNet_create $block $net_name]
-    $new_net setSigType CLOCK
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $new_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    return $buffer
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    buffer_loads $master_name $name $net_name $net [$net getITerms] $x $y "" 1
 }
 
 # SRAM CLOCK PINS
@@ -122,18 +106,7 @@ foreach region [$block getRegions] {
         error "[$region getName]: no register on core_clk"
     }
     set name [$region getName]_clk
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_buf]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [$buffer findITerm A] connect $tap_net
-    [$buffer findITerm X] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $group addInst $buffer
+    buffer_loads sg13g2_buf_16 ${name}_buf $name $tap_net $sinks $x $y $group 1
     lappend tree_nets $name
     puts "[$region getName]: [llength $sinks] registers on a buffer at the mouth"
 }
@@ -270,14 +243,8 @@ foreach iterm $sram_clock_pins {
             }
             set parent_net [[$leaf_driver findITerm A] getNet]
             if {$mode eq "sibling" && [load_count $parent_net] < 8} {
-                set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clk_buf_$hung]
-                set net [odb::dbNet_create $block sram_clk_net_$hung]
-                $net setSigType CLOCK
-                [$buffer findITerm A] connect $parent_net
-                [$buffer findITerm X] connect $net
-                $iterm connect $net
-                $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-                $buffer setPlacementStatus PLACED
+                buffer_loads [[$leaf_driver getMaster] getName] sram_clk_buf_$hung sram_clk_net_$hung \
+                    $parent_net [list $iterm] $pin_x $pin_y "" 1
                 puts [format "%s/%s_CLK: own buffer beside %s, fed from %s" [$macro getName] $port \
                     [$register getName] [$parent_net getName]]
                 set done 1

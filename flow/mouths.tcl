@@ -1,4 +1,5 @@
 # Sourced by flow/detail_place.tcl, after the channel fences of flow/fences.tcl exist.
+source flow/netedit.tcl
 
 # MOUTH BUFFERS
 # The global router crossed the banks wherever a channel cell met a cell in the band below
@@ -34,7 +35,6 @@ proc fence_of {inst macro_fences} {
 proc buffer_fence_mouths {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    set master [[ord::get_db] findMaster sg13g2_buf_4]
     set regions {}
     foreach region [$block getRegions] {
         set box [lindex [$region getBoundaries] 0]
@@ -95,44 +95,23 @@ proc buffer_fence_mouths {} {
         if {$driver_fence ne ""} {
             # Driven from inside: the mouth buffer takes every pin that is not in the fence.
             lassign [dict get $regions $driver_fence] group x y
-            set buffer [odb::dbInst_create $block $master mouth_buf_$count]
-            set outside_net [odb::dbNet_create $block mouth_net_$count]
-            incr count
+            set outside {}
             foreach fence [dict keys $loads] {
                 if {$fence ne $driver_fence} {
-                    foreach iterm [dict get $loads $fence] {
-                        $iterm disconnect
-                        $iterm connect $outside_net
-                    }
+                    lappend outside {*}[dict get $loads $fence]
                 }
             }
-            foreach bterm [$net getBTerms] {
-                $bterm disconnect
-                $bterm connect $outside_net
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $outside_net
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            $group addInst $buffer
+            lappend outside {*}[$net getBTerms]
+            set outside_net [buffer_loads sg13g2_buf_4 mouth_buf_$count mouth_net_$count $net $outside $x $y $group]
+            incr count
         }
         foreach fence $fences {
             if {$fence eq $driver_fence} {
                 continue
             }
             lassign [dict get $regions $fence] group x y
-            set buffer [odb::dbInst_create $block $master mouth_buf_$count]
-            set inside_net [odb::dbNet_create $block mouth_net_$count]
+            buffer_loads sg13g2_buf_4 mouth_buf_$count mouth_net_$count $outside_net [dict get $loads $fence] $x $y $group
             incr count
-            foreach iterm [dict get $loads $fence] {
-                $iterm disconnect
-                $iterm connect $inside_net
-            }
-            [$buffer findITerm A] connect $outside_net
-            [$buffer findITerm X] connect $inside_net
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            $group addInst $buffer
         }
     }
     puts "mouth buffers: $count on $nets nets that leave a channel"
