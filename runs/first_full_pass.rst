@@ -42,7 +42,7 @@ They lie at the east banks (x 1,600 to 2,300 um, y 1,200 to 1,600 um) and, fewer
 Sign-off
 --------
 
-The whole run ended SIGNOFF FAIL. Every failed check is listed in signoff/pending with its figure and cause.
+The run had not ended when this record was written: after 70 minutes the kit's DRC decks were still running, so drc, goals, faults and record have no verdict yet, no verdict line was printed and runs/signoff.csv was not written. Every check that had failed by then is listed in signoff/pending with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +59,12 @@ The whole run ended SIGNOFF FAIL. Every failed check is listed in signoff/pendin
    * - equiv, rtl, gatesim, power, ir
      - fail or error
      - bank 0's read clock pin was hung on a gated leaf by flow/cts.tcl, so bank 0 reads wrong data in the final netlist; the bench passes on the synthesized netlist from all starts
-   * - routing, lvs, drc
+   * - routing, lvs
      - fail
      - the router's violations: 3,052 Metal4 shorts among the routing check's items, 12 shorts between nets in LVS
+   * - drc, goals, faults, record
+     - not finished
+     - the DRC decks were still running after 70 minutes
    * - antenna
      - fail
      - 12 nets, worst ratio 339.55 against 200
