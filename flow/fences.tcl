@@ -122,12 +122,22 @@ proc preplace_channel {channel} {
     set upper [dict get $channel upper]
     set site_width 480
     set rows {}
+    set origins {}
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box yMin] >= $y1 && [$box yMax] <= $y2 && [$box xMin] <= $x1 && [$box xMax] >= $x2} {
             dict set rows [$box yMin] [$row getOrient]
+            lappend origins [$box xMin]
         }
     }
+    # Sites count from the rows' origin, not from the channel's edge: the east column's edge
+    # lies off the site grid, and cells placed from it were all off their sites, which the
+    # legalizer then resolved by pushing half of one channel's cells to its ends.
+    set origins [lsort -unique -integer $origins]
+    if {[llength $origins] != 1} {
+        error "fences: the channel's rows start at [llength $origins] different x"
+    }
+    set x1 [expr {$origins + (($x1 - $origins + $site_width - 1) / $site_width) * $site_width}]
     set row_ys [lsort -integer [dict keys $rows]]
     set row_count [llength $row_ys]
     if {$row_count < 10} {

@@ -48,7 +48,10 @@ if {[dict size $banks] != 8} {
 set bank_master [[dict get $banks 0] getMaster]
 set bank_width [$bank_master getWidth]
 set bank_height [$bank_master getHeight]
-set channel [expr {round(80.0 * $micron)}]
+# Each channel is 150 um tall. At 80 um the global router found up to 397 routes crossing
+# one channel beside its mouth, against about 243 tracks that it grants on Metal3 and Metal5
+# there, and put the rest over the banks, where no vertical track runs (runs/channels.rst).
+set channel [expr {round(150.0 * $micron)}]
 
 set y_upper_r0 [row_below [expr {$core_top - $bank_height}]]
 set y_upper_mx [row_below [expr {$y_upper_r0 - $channel - $bank_height}]]

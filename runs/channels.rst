@@ -92,3 +92,27 @@ On the tree database with placement parasitics (the platform's clock wire estima
 core_clk's insertion is 2.874 ns against 2.7 ns and its skew 0.783 ns against 0.6 ns, so the check fails, and the miss is listed.
 The registers behind clock gates come about 0.2 ns after the others, because each gate and the tree below it add a stage that the ungated branches do not have.
 The same check with four delay cells in front of bank 7's read clock pin fails at 4.925 ns and names that pin (``make check-clock-tree``).
+
+Channel cells off their sites
+-----------------------------
+
+The first full pass (runs/first_full_pass.rst) still routed nets over the upper east banks.
+Listing the nets in the overflow over banks 6 and 7 (115 nets) showed tie nets 200 to 600 um long, from tie cells at the channel's spine end to BIST and reset pins at the far end.
+After global placement those ties had stood beside their pins; after detailed placement 547 cells of channel_6_7 (ties, read capture registers) had moved more than 50 um, out of the channel's middle to its two ends, and only 1 to 5 in each other channel.
+
+Cause: flow/fences.tcl counted the pre-placement's sites from the channel's west edge.
+The east column's edge (x 1,619.41 um) lies 0.37 um off the rows' 0.48 um site grid, so every cell of both east channels stood off its site.
+With the channel's cells held FIRM, the legalizer's check named 1,272 cells off their sites, the pre-placed cells of the two east channels.
+Legalizing them all at once pushed the ties that were packed at the pin rows of channel_6_7 outward; channel_4_5 came through almost unchanged.
+The pre-placement now counts sites from the rows' origin.
+With that change, four cells of channel_0_1 and four of channel_4_5 move more than 50 um in detailed placement and none of the upper channels, and the legalizer's largest move over the whole block is 182 um (381 um before).
+
+Channel width
+-------------
+
+With the cells on their sites, global routing (80 um channels, the tree of flow/cts.tcl with each SRAM clock pin beside an ungated register) still ended with 5,397 overflow, 4,099 of it in tiles of no capacity, and 158 nets whose Metal2 or Metal4 guides ran more than 8 um into a bank.
+Counting the guides on Metal3 and Metal5 that cross a vertical line in each channel gave up to 397 beside the mouth of channel_6_7 and 283 to 285 in the other channels, against about 243 tracks that the router grants there (82 um at 0.42 um pitch, half of Metal3 and 85% of Metal5 less the supply straps).
+Each net that leaves a channel crosses every line between its pin and the mouth, and at the mouth they all meet, with the mouth buffers' nets and the channel's own wiring.
+The router put what did not fit over the banks.
+
+The channels are now 150 um tall (flow/macros.tcl), taken from the south band, which is still about 770 um tall; the core and die are unchanged.

@@ -10,6 +10,11 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# The kit's extra DRC rules are left out, as a release run leaves them out above 10,000
+# cells: with them, the decks of the first whole run had not finished after 70 minutes.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
