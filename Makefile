@@ -35,7 +35,8 @@ pdn_inputs = $(common_inputs) flow/pdn.tcl
 global_place_inputs = $(common_inputs) flow/global_place.tcl flow/fences.tcl
 stitch_inputs = $(common_inputs) flow/stitch.tcl
 cts_inputs = $(common_inputs) flow/cts.tcl flow/clock_arrival.tcl flow/netedit.tcl
-global_route_inputs = $(common_inputs) flow/global_route.tcl
+grt_repair_inputs = $(common_inputs) flow/grt_repair.tcl flow/route_layers.tcl
+global_route_inputs = $(common_inputs) flow/global_route.tcl flow/route_layers.tcl
 route_inputs = $(common_inputs) flow/detail_route.tcl
 place_inputs = $(common_inputs) flow/detail_place.tcl flow/mouths.tcl flow/netedit.tcl
 
@@ -87,7 +88,10 @@ $(BUILD)/place.odb: $(BUILD)/stitch.odb $(BUILD)/place.stamp
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
 	$(call stage,cts)
 
-$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(BUILD)/global_route.stamp
+$(BUILD)/grt_repair.odb: $(BUILD)/cts.odb $(BUILD)/grt_repair.stamp
+	$(call stage,grt_repair)
+
+$(BUILD)/global_route.odb: $(BUILD)/grt_repair.odb $(BUILD)/global_route.stamp
 	$(call stage,global_route)
 
 $(BUILD)/route.odb: $(BUILD)/global_route.odb $(BUILD)/route.stamp

@@ -179,6 +179,42 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      -
      -
      - channels.rst
+   * - channel cells on their sites, 80 um channels (scratch, not taken)
+     - global routing
+     - -1.811
+     -
+     - -0.387 (fast)
+     - 5,397
+     -
+     -
+     - channels.rst
+   * - 150 um channels (376760f and later): tree
+     - clock tree and repair
+     - -0.086
+     -
+     - +0.048 (fast)
+     -
+     - not routed
+     -
+     - second_full_pass.rst
+   * - 150 um channels: first global route, before repair
+     - global routing
+     - -0.629
+     -
+     - -0.415 (fast)
+     - 654
+     -
+     -
+     - second_full_pass.rst
+   * - 150 um channels: global route after repair
+     - global routing
+     - -0.463
+     -
+     - -0.259 (fast)
+     - 645
+     -
+     -
+     - second_full_pass.rst
    * - flow checks on bad inputs
      - each stops where intended
      -
