@@ -193,10 +193,10 @@ CLOCK_DB ?= $(BUILD)/cts.odb
 .PHONY: check-clock-tree
 check-clock-tree: $(CLOCK_DB)
 	@mkdir -p $(CHECKS)
-	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CHECKS)/clock_tree.rpt $(OPENROAD) scripts/check_clock_tree.tcl \
+	CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) CLOCK_REPORT=$(CHECKS)/clock_tree.rpt $(OPENROAD) scripts/check_clock_tree.tcl \
 		> $(CHECKS)/clock_tree.log 2>&1; echo $$? > $(CHECKS)/clock_tree.status
 	grep -E '^(FAIL|CLOCK TREE)' $(CHECKS)/clock_tree.rpt
-	if CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CHECKS)/clock_tree_bad.rpt CLOCK_DAMAGE=tests/cases/clock_tree_late_sram.tcl \
+	if CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) CLOCK_REPORT=$(CHECKS)/clock_tree_bad.rpt CLOCK_DAMAGE=tests/cases/clock_tree_late_sram.tcl \
 		$(OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_bad.log 2>&1; then \
 		echo "check_clock_tree passed a bad input"; exit 1; fi
 	grep -qE '^FAIL core_clk insertion .* at g_bank.*7.*u_macro/B_CLK' $(CHECKS)/clock_tree_bad.rpt \
@@ -224,7 +224,7 @@ signoff: $(BUILD)/final.gds
 	tail -3 $(CHECKS)/signoff.log
 	$(MAKE) check-floorplan check-reset-x
 	$(MAKE) check-scan SCAN_DB=$(BUILD)/final.odb
-	$(MAKE) check-clock-tree CLOCK_DB=$(BUILD)/final.odb
+	$(MAKE) check-clock-tree CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 	test "$$(cat $(CHECKS)/signoff.status)" = 0
 
 cell-count:

@@ -116,3 +116,11 @@ Each net that leaves a channel crosses every line between its pin and the mouth,
 The router put what did not fit over the banks.
 
 The channels are now 150 um tall (flow/macros.tcl), taken from the south band, which is still about 770 um tall; the core and die are unchanged.
+With 150 um channels the global route after repair leaves 645 overflow (runs/second_full_pass.rst).
+The 27 nets left in tiles of no capacity cross the lower banks (0 and 4) between a channel and the band below, and the detailed router turns them into Metal4 shorts against the banks' supply stripes.
+Two causes were read from their pins:
+
+* Hold buffers that the repair after the tree put over a lower bank were moved into the channel above by the fence join of flow/setup.tcl (a cell over a bank within 150 um of a fence joins it), while their drivers, repair buffers of global placement, stand in the band below the bank (for example ``place51798`` at (168, 698) um driving ``hold59593`` at (532, 932) um).
+* Global placement sees the macro pins as the loads of the write data and address nets, since the mouth buffers are inserted after it, so it leaves their drivers below the lower banks rather than beside the mouths.
+
+Both are for the next floorplan pass: insert the mouth buffers before global placement, with the channel cells, and let a cell over a bank join a fence only when its nets stay on the channel's side.
