@@ -35,8 +35,8 @@ pdn_inputs = $(common_inputs) flow/pdn.tcl
 global_place_inputs = $(common_inputs) flow/global_place.tcl flow/fences.tcl
 stitch_inputs = $(common_inputs) flow/stitch.tcl
 cts_inputs = $(common_inputs) flow/cts.tcl flow/clock_arrival.tcl flow/netedit.tcl
-grt_repair_inputs = $(common_inputs) flow/grt_repair.tcl flow/route_layers.tcl
-global_route_inputs = $(common_inputs) flow/global_route.tcl flow/route_layers.tcl
+grt_repair_inputs = $(common_inputs) flow/grt_repair.tcl flow/route_setup.tcl
+global_route_inputs = $(common_inputs) flow/global_route.tcl flow/route_setup.tcl
 route_inputs = $(common_inputs) flow/detail_route.tcl
 place_inputs = $(common_inputs) flow/detail_place.tcl flow/mouths.tcl flow/netedit.tcl
 

@@ -63,7 +63,7 @@ Bench runs are named by their ``+test=`` argument (doc/testbench.rst).
      - After a core reset mid-correlation the next baseline in a slot adds onto a stale sum.
      - The first pair of each baseline loads the accumulator.
      - bench ``core_reset_correlate``; gate-level simulation from random starts
-     - bench passed (1a3a19f); gate-level simulation passes on the synthesized netlist and fails on the first final netlist, where bank 0's read clock was gated by a flow fault (runs/first_full_pass.rst), so open
+     - bench passed (1a3a19f); gate-level simulation passes on the synthesized and the final netlist of the second full pass, from three random starts and from all ones (runs/second_full_pass.rst); passed
    * - R9
      - medium
      - An asynchronous core reset during a list write can change enable, write-enable or address inside the macro's window and corrupt another entry.
@@ -87,13 +87,13 @@ Bench runs are named by their ``+test=`` argument (doc/testbench.rst).
      - The plan's SRAM input hold budget is below the kit's tables, so one delay cell per input misses by 0.15 to 0.3 ns.
      - About two delay cells on each live SRAM input, placed in the channels and counted in the cell estimate.
      - hold at the slow and fast corners in the routed sign-off run; channel utilization in the floorplan check
-     - open: the first routed sign-off run (runs/first_full_pass.rst) misses hold by 0.213 ns at the slow corner and 0.267 ns at the typical one, at its worst endpoints, gather scan paths; the SRAM inputs' own hold slack was not read out separately. Channel cells take 14% of each fence before hold buffers.
+     - open: the second routed sign-off run (runs/second_full_pass.rst) misses hold by 0.231 ns at the fast corner, 0.140 ns at the typical and 0.076 ns at the slow one; the worst endpoints are ingest's bank write-data registers, and at the slow corner the one miss is bank 2's A_DIN[0]. Only the 15 worst endpoints of each corner were read, so the SRAM inputs' hold slack is not known in full. The floorplan check does not yet measure the channels' utilization; the channels are now 150 um tall (runs/channels.rst).
    * - R13
      - medium
      - The SRAM supply pins are Metal4 stripes across the whole macro, so straps over one end leave the periphery unfed.
      - Metal5 VDD and VSS straps cross every macro over its periphery band and its array.
      - sign-off grid, macros and ir checks on the routed database
-     - grid and macros passed in the first routed sign-off run (runs/first_full_pass.rst); ir could not run because the workload failed on that netlist, so open
+     - grid, macros and ir passed in the second routed sign-off run: static drop 0.095% on VDD and 0.075% on VSS (runs/second_full_pass.rst); passed
    * - C1
      - high
      - N = 16, L = 5: lane 0 owns slots 0 and 4 and gets 64 of 160 pairs; with read data unable to stall and only the pairing entry reserved, completed pairs overflow a short lane queue and a slot hangs or sums wrongly.

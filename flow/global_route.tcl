@@ -1,15 +1,11 @@
 source flow/setup.tcl
 load_stage grt_repair
-set ::clock_tree_built 1
-read_constraints
-source flow/route_layers.tcl
+source flow/route_setup.tcl
 
-set report_dir $stage_dir/reports/route
-file mkdir $report_dir
 # flow/grt_repair.tcl routed the tree database once and repaired on its parasitics. The
 # router's incremental mode, after the repair's cells were legalized, had not ended after 15
 # minutes on either floorplan, so the whole block is routed again here from the new placement.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route_all $report_dir/congestion.rpt
 check_placement -verbose
 write_guides $stage_dir/route.guide
 

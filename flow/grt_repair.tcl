@@ -1,14 +1,10 @@
 source flow/setup.tcl
 load_stage cts
-set ::clock_tree_built 1
-read_constraints
-source flow/route_layers.tcl
+source flow/route_setup.tcl
 
-set report_dir $stage_dir/reports/route
-file mkdir $report_dir
 # A first global route of the tree database, for its parasitics. flow/global_route.tcl routes
 # the repaired placement again, and its overflow is the one judged before detailed routing.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report_dir/congestion_first.rpt -verbose
+global_route_all $report_dir/congestion_first.rpt
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # The first routed database broke the slew limit at 1,245 pins and missed hold by up to

@@ -215,6 +215,15 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      -
      -
      - second_full_pass.rst
+   * - second full pass (8f62f64): routed, extracted, sign-off timing
+     - GDS and whole sign-off
+     - -0.303
+     - -4.993
+     - -0.231 (fast), -0.140 (typical), -0.076 (slow)
+     - 645 at global routing
+     - 1,754 (router); 430 (sign-off routing check), 36 shorts; 1 LVS short; 1 DRC marker
+     - 1,530,461 placed standard cells
+     - second_full_pass.rst
    * - flow checks on bad inputs
      - each stops where intended
      -

@@ -119,5 +119,9 @@ A pin without an arrival, a missing database or SPEF, or a crash fails.
      - sign-off run's slow SPEF
      - 1.964 to 3.155, 1.191
      - fails both limits
+   * - build/flow/final.odb of the second full pass (8f62f64)
+     - sign-off run's slow SPEF
+     - 2.089 to 3.039, 0.951
+     - fails both limits
 
 The first run of the script counted 1 of 17 SRAM clock pins, because it matched pin names against the string form of a list whose elements carry braces; the count now reads each entry's pin name.

@@ -5,25 +5,25 @@ Each fill brings 64 complex samples from each of 32 stations on a 128-bit AXI4-S
 It is one flat level, `xeng`, planned at about 33,000 standard cells, with nine kit SRAMs: eight two-port 256x32 channel-buffer banks and one single-port 256x16 baseline list.
 At 12 baselines in flight it synthesizes to 65,225 cells (see Open items).
 
-![routed layout](runs/route_first_pass.png)
+![routed layout](runs/route_second_pass.png)
 
 ## Targets and results
 
-Figures before extraction are estimates: placement and the tree stage use placement parasitics, global routing its own. The routed figures come from the sign-off run on the database that commit 4bbd2ac builds (runs/first_full_pass.rst); the RTL is that of c31a817.
+Figures before extraction are estimates: placement and the tree stage use placement parasitics, global routing its own. The routed figures come from the sign-off run on the database that commit 8f62f64 builds (runs/second_full_pass.rst); the RTL is that of c31a817.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 132 MHz (7.58 ns) | placed WNS -0.034 ns (estimate); routed and extracted: setup WNS -0.539 ns at the slow corner, 35 endpoints; hold -0.213 ns slow, -0.267 ns typical | runs/channels.rst, runs/first_full_pass.rst |
-| core clock after the ECO | 137.5 MHz (7.27 ns) | placed WNS -0.335 ns, TNS -11.1 ns (estimate) | runs/channels.rst |
+| core clock | 132 MHz (7.58 ns) | placed WNS +0.014 ns (estimate); routed and extracted: setup WNS -0.303 ns at the slow corner, 40 endpoints; hold -0.231 ns fast, -0.140 ns typical, -0.076 ns slow | runs/second_full_pass.rst |
+| core clock after the ECO | 137.5 MHz (7.27 ns) | placed WNS -0.335 ns, TNS -11.1 ns (estimate, 80 um channels) | runs/channels.rst |
 | fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | doc/testbench.rst |
 | standard cells | about 33,000 | 65,225 at N = 12 (buffers and ties aside) | runs/first_full_pass.rst |
-| starting utilization | 50% | 50.00%, core 2312.16 x 1651.86 um | runs/first_full_pass.rst |
-| die outline | 1.4:1, long side east-west | 2332.32 x 1674.54 um, 3,905,563 um2 | runs/first_full_pass.rst |
-| clock insertion delay | at most 2.7 ns, slow corner, every sink | 1.964 to 3.155 ns over 9,729 core_clk sinks with the 17 SRAM clock pins (extracted) | runs/first_full_pass.rst |
-| clock skew | at most 0.6 ns | 1.191 ns (core_clk, extracted); axil_clk 0.029 ns, balanced to core_clk | runs/first_full_pass.rst |
+| starting utilization | 50% | 50.00%, core 2312.16 x 1651.86 um | runs/second_full_pass.rst |
+| die outline | 1.4:1, long side east-west | 2332.32 x 1674.54 um, 3,905,563 um2 | runs/second_full_pass.rst |
+| clock insertion delay | at most 2.7 ns, slow corner, every sink | 2.089 to 3.039 ns over 9,729 core_clk sinks with the 17 SRAM clock pins (extracted) | runs/second_full_pass.rst |
+| clock skew | at most 0.6 ns | 0.951 ns (core_clk, extracted); axil_clk 0.041 ns, balanced to core_clk | runs/second_full_pass.rst |
 | line and branch coverage | 90% | 100% of lines, 99.3% of branches | sign-off coverage check |
-| routing | clean | 7,255 violations left by the detailed router, most of them Metal4 shorts against the supply at the east banks | runs/first_full_pass.rst |
-| static IR drop | 3% per rail | not measured: the workload fails on the final netlist | runs/first_full_pass.rst |
+| routing | clean | 430 violations in the sign-off's routing check and 36 shorts, all over banks 0 and 4; 1 LVS short, 1 DRC marker | runs/second_full_pass.rst |
+| static IR drop | 3% per rail | 0.095% VDD, 0.075% VSS | runs/second_full_pass.rst |
 
 ## RTL freeze
 
@@ -61,9 +61,9 @@ CI runs the same command through `.ci/run`.
 
 The design is not signed off. Every miss of the sign-off run stands in `signoff/pending` with its figure and cause, and the main ones are these.
 
-- The SRAM clock pin of bank 0's read port was hung on a gated leaf of the clock tree, so bank 0 reads wrong data in the final netlist: equivalence, the RTL comparison, gate-level simulation, power and IR fail on it. flow/cts.tcl now takes only registers wired straight to the port and clocked without a gate (commit after 4bbd2ac); that script has not yet been run through routing.
-- The detailed router left 7,255 violations, 5,951 of them Metal4 shorts, most against VDD and VSS over and between the east banks, and LVS finds 12 shorts. The channels carry 694 nets out through their mouths and are too narrow for them, and the global router still crosses the banks, over which no vertical track runs (runs/channels.rst).
-- The clock tree misses insertion (3.155 ns) and skew (1.191 ns); the registers behind a channel's mouth buffer and behind clock gates come last.
-- Routed setup misses by 0.539 ns on the resolver's issue address, and hold by up to 0.267 ns.
+- Global routing leaves 27 nets over the lower banks 0 and 4, and the detailed router turns them into 430 violations, mostly Metal4 shorts against the banks' supply stripes, with 36 shorts in the routing check, 1 LVS short and 1 DRC marker. Their drivers stand below the banks because global placement runs before the mouth buffers are inserted, and hold buffers that the repair put over a bank were moved into the channel above it (runs/channels.rst).
+- Routed setup misses by 0.303 ns at 40 endpoints and hold by up to 0.231 ns at the fast corner; 1,125 pins break the 1 ns slew limit at the slow corner. Nothing has been repaired on the routed database yet.
+- The clock tree misses insertion (3.039 ns) and skew (0.951 ns).
 - The design has 65,225 cells at N = 12 against the specification's about 33,000 (runs/synthesis_n12.rst). The locked limit of 66,000 cells allows 99,000, which we take to misstate the specification (`limits-cells`).
 - The mutant check catches 25 of 30 mutants over all modules against a bar of 26. The survivors are argued in doc/testbench.rst.
+- The channels are 150 um tall rather than the plan's 80 um, taken from the band below the banks (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
