@@ -28,7 +28,7 @@ Stages
    * - stage
      - figures
    * - detailed placement
-     - 691 mouth buffers on 675 nets; largest legalizer move 473 um; setup WNS +0.014 ns after repair (placement parasitics, 7.58 ns)
+     - 691 mouth buffers on 675 nets; largest legalizer move 473 um; no timing report was written at this stage in this pass
    * - clock tree and repair
      - 294 hold buffers; setup WNS -0.086 ns (slow), hold +0.048 ns (fast); sink arrivals 1.530 to 2.376 ns (placement parasitics)
    * - first global route

@@ -13,7 +13,7 @@ Figures before extraction are estimates: placement and the tree stage use placem
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 132 MHz (7.58 ns) | placed WNS +0.014 ns (estimate); routed and extracted: setup WNS -0.303 ns at the slow corner, 40 endpoints; hold -0.231 ns fast, -0.140 ns typical, -0.076 ns slow | runs/second_full_pass.rst |
+| core clock | 132 MHz (7.58 ns) | after the clock tree WNS -0.086 ns (estimate); routed and extracted: setup WNS -0.303 ns at the slow corner, 40 endpoints; hold -0.231 ns fast, -0.140 ns typical, -0.076 ns slow | runs/second_full_pass.rst |
 | core clock after the ECO | 137.5 MHz (7.27 ns) | placed WNS -0.335 ns, TNS -11.1 ns (estimate, 80 um channels) | runs/channels.rst |
 | fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | doc/testbench.rst |
 | standard cells | about 33,000 | 65,225 at N = 12 (buffers and ties aside) | runs/first_full_pass.rst |
