@@ -6,7 +6,19 @@ export FLOW_HOME PDK_ROOT
 # one that built the recorded database. Synthesis and the checks take NUM_CORES.
 NUM_CORES = 4
 STAGE_THREADS = 8
+STAGE_THREADS_grt_repair = 6
+STAGE_THREADS_global_route = 6
 STAGE_THREADS_detail_route = 12
+STAGE_THREADS_post_route = 12
+STAGE_THREADS_antenna = 12
+
+# The first detailed route runs its 64 passes. The shorts that it leaves over bank 4 stop
+# changing after about 50 passes, and every later route of the block would run all 64 on them
+# again, about a minute each, so the routes after it end earlier (runs/closure_routed.rst).
+# The first passes of a route are the ones that route new and changed nets.
+DRT_BOUNDS = DRT_END_ITER=20 DRT_ANTENNA_END_ITER=10
+STAGE_ENV_antenna = $(DRT_BOUNDS)
+STAGE_ENV_post_route = $(DRT_BOUNDS)
 stage_threads = $(or $(STAGE_THREADS_$(1)),$(STAGE_THREADS))
 
 FLOW_SDC ?= constraints/xeng_func.sdc
@@ -21,7 +33,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
 ORFS_RESULTS = build/orfs/results/ihp-sg13g2/xeng/base
 
-.PHONY: synth floorplan place route gds flow-ci check-floorplan timing-eco FORCE
+.PHONY: synth floorplan place route post_route gds flow-ci check-floorplan timing-eco FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -41,7 +53,9 @@ stitch_inputs = $(common_inputs) flow/stitch.tcl
 cts_inputs = $(common_inputs) flow/cts.tcl flow/clock_arrival.tcl flow/clock_balance.tcl flow/netedit.tcl
 grt_repair_inputs = $(common_inputs) flow/grt_repair.tcl flow/route_setup.tcl
 global_route_inputs = $(common_inputs) flow/global_route.tcl flow/route_setup.tcl
-route_inputs = $(common_inputs) flow/detail_route.tcl
+route_drt_inputs = $(common_inputs) flow/detail_route.tcl
+route_inputs = $(common_inputs) flow/antenna.tcl flow/routed.tcl flow/netedit.tcl
+post_route_inputs = $(common_inputs) flow/post_route.tcl flow/routed.tcl flow/route_setup.tcl flow/netedit.tcl
 place_inputs = $(common_inputs) flow/detail_place.tcl flow/mouths.tcl flow/corners.tcl flow/netedit.tcl
 
 # A stamp is rewritten only when the content of its inputs changes, so a file that is
@@ -62,7 +76,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 # OPENROAD STAGES
 define stage
 	@mkdir -p $(LOGS)
-	openroad -exit -no_init -threads $(call stage_threads,$(1)) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	$(STAGE_ENV_$(1)) openroad -exit -no_init -threads $(call stage_threads,$(1)) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
 		|| { tail -30 $(LOGS)/$(1).log; exit 1; }
 endef
 
@@ -99,8 +113,15 @@ $(BUILD)/grt_repair.odb: $(BUILD)/cts.odb $(BUILD)/grt_repair.stamp
 $(BUILD)/global_route.odb: $(BUILD)/grt_repair.odb $(BUILD)/global_route.stamp
 	$(call stage,global_route)
 
-$(BUILD)/route.odb: $(BUILD)/global_route.odb $(BUILD)/route.stamp
+$(BUILD)/route_drt.odb: $(BUILD)/global_route.odb $(BUILD)/route_drt.stamp
 	$(call stage,detail_route)
+
+$(BUILD)/route.odb: $(BUILD)/route_drt.odb $(BUILD)/route.stamp
+	$(call stage,antenna)
+
+# Repair on extracted parasitics, the changed nets routed again (flow/post_route.tcl).
+$(BUILD)/post_route.odb: $(BUILD)/route.odb $(BUILD)/post_route.stamp
+	$(call stage,post_route)
 
 # GDS
 # KLayout streams the routed DEF with the kit's cell and SRAM layouts. Its technology file
@@ -112,19 +133,28 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
 
-$(BUILD)/final.gds: $(BUILD)/route.odb
-	echo "read_db $(BUILD)/route.odb; write_def $(BUILD)/final.def; write_db $(BUILD)/final.odb" > $(BUILD)/write_final.tcl
-	$(OPENROAD) $(BUILD)/write_final.tcl > $(LOGS)/write_final.log 2>&1
+# $(1) is the routed database, $(2) the name of the final files beside it.
+define write_gds
+	echo "read_db $(1); write_def $(BUILD)/$(2).def; write_db $(BUILD)/$(2).odb" > $(BUILD)/write_$(2).tcl
+	$(OPENROAD) $(BUILD)/write_$(2).tcl > $(LOGS)/write_$(2).log 2>&1
 	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(BUILD)/klayout_tech.lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(BUILD)/klayout.lyt --lef-files $(BUILD)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
 		--reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map > $(LOGS)/klayout_tech.log 2>&1
-	QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=xeng -rd in_def=$(BUILD)/final.def \
-		-rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
-		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1
+	QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=xeng -rd in_def=$(BUILD)/$(2).def \
+		-rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$(BUILD)/$(2).gds -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds_$(2).log 2>&1 \
+		|| { tail -30 $(LOGS)/gds_$(2).log; exit 1; }
+endef
+
+$(BUILD)/final.gds: $(BUILD)/post_route.odb
+	$(call write_gds,$(BUILD)/post_route.odb,final)
+
+$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/final.gds ;
 
 route: $(BUILD)/route.odb
+post_route: $(BUILD)/post_route.odb
 gds: $(BUILD)/final.gds
 
 # REPORTS
@@ -248,6 +278,113 @@ check-clock-tree: $(CLOCK_DB)
 	@echo "check_clock_tree: fails with a late SRAM clock pin, naming it"
 	test "$$(cat $(CHECKS)/clock_tree.status)" = 0
 
+# THE 137.5 MHz ECO
+# Each round is a stage on the database of the round before; the first starts from the
+# base's final.odb. ECO_ROUNDS is the number of rounds that the revision uses (at most three).
+ECO_ROUNDS = 1
+STAGE_THREADS_eco_round = 12
+eco_round_inputs = $(common_inputs) flow/eco_round.tcl flow/routed.tcl flow/route_setup.tcl flow/netedit.tcl
+eco_round1_inputs = $(eco_round_inputs)
+eco_round2_inputs = $(eco_round_inputs)
+eco_round3_inputs = $(eco_round_inputs)
+define eco_stage
+	@mkdir -p $(LOGS)
+	ECO_ROUND=$(1) $(DRT_BOUNDS) openroad -exit -no_init -threads $(call stage_threads,eco_round) flow/eco_round.tcl \
+		> $(LOGS)/eco_round$(1).log 2>&1 || { tail -30 $(LOGS)/eco_round$(1).log; exit 1; }
+endef
+
+$(BUILD)/eco_round1.odb: $(BUILD)/final.gds $(BUILD)/eco_round1.stamp
+	$(call eco_stage,1)
+
+$(BUILD)/eco_round2.odb: $(BUILD)/eco_round1.odb $(BUILD)/eco_round2.stamp
+	$(call eco_stage,2)
+
+$(BUILD)/eco_round3.odb: $(BUILD)/eco_round2.odb $(BUILD)/eco_round3.stamp
+	$(call eco_stage,3)
+
+$(BUILD)/eco.gds: $(BUILD)/eco_round$(ECO_ROUNDS).odb
+	$(call write_gds,$(BUILD)/eco_round$(ECO_ROUNDS).odb,eco)
+
+$(BUILD)/eco.odb $(BUILD)/eco.def: $(BUILD)/eco.gds ;
+
+# Every round's netlist is proved equivalent to the frozen one, each in its own folder.
+ECO_ROUND_LIST = $(shell seq 1 $(ECO_ROUNDS))
+.PHONY: eco eco-equiv
+eco-equiv: $(BUILD)/final.v $(foreach round,$(ECO_ROUND_LIST),$(BUILD)/eco_round$(round).odb)
+	@mkdir -p $(CHECKS)
+	for round in $(ECO_ROUND_LIST); do \
+		signoff run signoff/xeng_eco.toml -D database=eco_round$$round --only equiv -j 4 \
+			--out build/signoff/eco_round$${round}_equiv > $(CHECKS)/eco_round$${round}_equiv.log 2>&1; \
+		python3 -c "import json, sys; status = json.load(open(sys.argv[1]))['checks']['equiv']['status']; \
+			print('eco round $$round equiv:', status); sys.exit(status != 'pass')" \
+			build/signoff/eco_round$${round}_equiv/report.json || exit 1; \
+	done
+
+eco: $(BUILD)/eco.gds
+	$(MAKE) eco-equiv check-eco-count
+
+include flow/views.mk
+
+# ECO INSTANCE COUNT
+# Over all rounds at most 3% of the frozen instances may change, no sequential cell may be
+# added, and the SRAMs and the clock tree's nets keep their places and ends. The check must
+# pass on the ECO database and a legal case, and fail on each bad case for its own reason.
+ECO_DB ?= $(BUILD)/eco.odb
+ECO_FROZEN ?= $(BUILD)/final.odb
+ECO_COUNT = openroad -exit -no_init -threads 1 scripts/eco_count.tcl
+ECO_CASES = eco_many_resized eco_added_flop eco_clock_swap eco_macro_moved
+.PHONY: check-eco-count
+
+check-eco-count: $(ECO_DB)
+	@mkdir -p $(CHECKS)
+	ECO_FROZEN=$(ECO_FROZEN) ECO_DB=$(ECO_DB) $(ECO_COUNT) > $(CHECKS)/eco_count.log 2>&1 \
+		|| { sed -n '/^frozen database/,$$p' $(CHECKS)/eco_count.log; exit 1; }
+	sed -n '/^frozen database/,$$p' $(CHECKS)/eco_count.log
+	for case in eco_legal $(ECO_CASES); do \
+		ECO_FROZEN=$(ECO_FROZEN) CASE_DB=$(CHECKS)/$$case.odb openroad -exit -no_init -threads 1 \
+			tests/cases/$$case.tcl > $(CHECKS)/$$case.log 2>&1 || exit 1; \
+	done
+	ECO_FROZEN=$(ECO_FROZEN) ECO_DB=$(CHECKS)/eco_legal.odb $(ECO_COUNT) > $(CHECKS)/eco_legal.out 2>&1 \
+		|| { echo "eco_count failed the legal case"; exit 1; }
+	for case in $(ECO_CASES); do \
+		if ECO_FROZEN=$(ECO_FROZEN) ECO_DB=$(CHECKS)/$$case.odb $(ECO_COUNT) > $(CHECKS)/$$case.out 2>&1; then \
+			echo "eco_count passed $$case"; exit 1; fi; \
+	done
+	grep -q '^ECO COUNT FAIL: 2950 instances changed[^;]*$$' $(CHECKS)/eco_many_resized.out
+	grep -q '^ECO COUNT FAIL: sequential instances added: 1$$' $(CHECKS)/eco_added_flop.out
+	grep -q '^ECO COUNT FAIL: clock nets with another driver or loads: 2$$' $(CHECKS)/eco_clock_swap.out
+	grep -q '^ECO COUNT FAIL: macros moved, resized or removed: 1$$' $(CHECKS)/eco_macro_moved.out
+	rm -f $(CHECKS)/eco_missing.odb
+	if ECO_FROZEN=$(ECO_FROZEN) ECO_DB=$(CHECKS)/eco_missing.odb $(ECO_COUNT) > $(CHECKS)/eco_missing.out 2>&1; then \
+		echo "eco_count passed a missing database"; exit 1; fi
+	grep -q '^ECO COUNT FAIL: $(CHECKS)/eco_missing.odb not found$$' $(CHECKS)/eco_missing.out
+	@echo "eco_count: passes on $(ECO_DB) and eco_legal, fails on $(ECO_CASES) and a missing database"
+
+# ECO SIGN-OFF FILES
+# The ECO level's limits and design description are the base's with the 137.5 MHz clocks.
+signoff/xeng_eco.limits.toml designs/xeng_eco.json &: signoff/xeng.limits.toml design.json scripts/eco_config.py
+	python3 scripts/eco_config.py
+
+# The committed files must be what the generator writes now, and the generator must stop on
+# limits without the axil_clk entry.
+.PHONY: check-eco-config
+check-eco-config:
+	@mkdir -p $(CHECKS)
+	python3 scripts/eco_config.py --out-limits $(CHECKS)/xeng_eco.limits.toml --out-design $(CHECKS)/xeng_eco.json
+	cmp signoff/xeng_eco.limits.toml $(CHECKS)/xeng_eco.limits.toml
+	cmp designs/xeng_eco.json $(CHECKS)/xeng_eco.json
+	if python3 scripts/eco_config.py --limits tests/cases/eco_limits_no_axil.toml \
+		--out-limits $(CHECKS)/bad.limits.toml --out-design $(CHECKS)/bad.json > $(CHECKS)/eco_config_bad.log 2>&1; then \
+		echo "eco_config passed limits without axil_clk"; exit 1; fi
+	grep -q 'entries named axil_clk, expected 1' $(CHECKS)/eco_config_bad.log
+	@echo "eco_config: the committed files are current, and it fails on limits without axil_clk"
+
+# Every ECO round is proved against this netlist of the frozen database.
+$(BUILD)/final.v: $(BUILD)/final.odb
+	@mkdir -p $(LOGS)
+	echo "read_db $<; write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $@" > $(BUILD)/write_frozen.tcl
+	$(OPENROAD) $(BUILD)/write_frozen.tcl > $(LOGS)/write_frozen.log 2>&1
+
 # Each sign-off run empties its own folder, so every target has one.
 signoff-function:
 	signoff run signoff/xeng.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
@@ -256,27 +393,55 @@ signoff-early: $(BUILD)/global_place.odb
 	signoff run signoff/xeng.toml --early $(BUILD)/global_place.odb --out build/signoff/early
 
 # WHOLE SIGN-OFF
-# Rebuilds everything to the GDS, runs the whole sign-off in both modes and then the
-# project's own checks on the final database. The sign-off verdict decides the exit status,
-# after the own checks have run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Rebuilds everything to both GDS files, runs the whole sign-off of the base (xeng) and then of
+# the 137.5 MHz ECO (xeng_eco), and then the project's own checks on both final databases.
+# The verdicts decide the exit status, after the own checks have run. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv, which holds both levels.
 SIGNOFF_OUT = build/signoff/xeng
+SIGNOFF_ECO_OUT = build/signoff/xeng_eco
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff: $(BUILD)/final.gds
+.PHONY: signoff signoff-base signoff-eco own-checks
+signoff-base: $(BUILD)/final.gds
 	@mkdir -p $(CHECKS)
 	signoff run signoff/xeng.toml $(SIGNOFF_ARGS) -j 8 --out $(SIGNOFF_OUT) > $(CHECKS)/signoff.log 2>&1; echo $$? > $(CHECKS)/signoff.status
 	tail -3 $(CHECKS)/signoff.log
-	$(MAKE) check-floorplan check-reset-x
-	$(MAKE) check-scan SCAN_DB=$(BUILD)/final.odb
-	$(MAKE) check-clock-tree CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+
+signoff-eco: $(BUILD)/eco.gds $(BUILD)/final.v
+	@mkdir -p $(CHECKS)
+	signoff run signoff/xeng_eco.toml $(SIGNOFF_ARGS) -j 8 --out $(SIGNOFF_ECO_OUT) > $(CHECKS)/signoff_eco.log 2>&1; echo $$? > $(CHECKS)/signoff_eco.status
+	tail -3 $(CHECKS)/signoff_eco.log
+
+# Each own check runs on both revisions; a failure is reported and the rest still run.
+own-checks:
+	@mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/own_failed
+	$(MAKE) check-floorplan || echo check-floorplan >> $(CHECKS)/own_failed
+	$(MAKE) check-reset-x || echo check-reset-x >> $(CHECKS)/own_failed
+	$(MAKE) check-scan SCAN_DB=$(BUILD)/final.odb || echo "check-scan final" >> $(CHECKS)/own_failed
+	$(MAKE) check-scan SCAN_DB=$(BUILD)/eco.odb || echo "check-scan eco" >> $(CHECKS)/own_failed
+	$(MAKE) check-clock-tree CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+		|| echo "check-clock-tree final" >> $(CHECKS)/own_failed
+	cp $(CHECKS)/clock_tree.rpt $(CHECKS)/clock_tree_final.rpt
+	$(MAKE) check-clock-tree CLOCK_DB=$(BUILD)/eco.odb CLOCK_SPEF=$(SIGNOFF_ECO_OUT)/parasitics/slow_1p08V_125C.spef \
+		|| echo "check-clock-tree eco" >> $(CHECKS)/own_failed
+	cp $(CHECKS)/clock_tree.rpt $(CHECKS)/clock_tree_eco.rpt
+	$(MAKE) eco-equiv || echo eco-equiv >> $(CHECKS)/own_failed
+	$(MAKE) check-eco-count || echo check-eco-count >> $(CHECKS)/own_failed
+	@if [ -s $(CHECKS)/own_failed ]; then echo "own checks failed:"; cat $(CHECKS)/own_failed; exit 1; fi
+	@echo "own checks: all passed on both revisions"
+
+signoff: signoff-base signoff-eco
+	$(MAKE) own-checks; echo $$? > $(CHECKS)/own.status
 	test "$$(cat $(CHECKS)/signoff.status)" = 0
+	test "$$(cat $(CHECKS)/signoff_eco.status)" = 0
+	test "$$(cat $(CHECKS)/own.status)" = 0
 
 cell-count:
 	REPORT=build/checks/cells_by_unit.txt yosys -q -c scripts/count_cells.tcl
 
 # The bench and mutants run beside the flow, which takes four threads.
 test:
-	$(MAKE) model-test check-clears check-reset-x
+	$(MAKE) model-test check-clears check-reset-x check-eco-config
 	$(MAKE) -j 2 signoff-function flow-ci
 	$(MAKE) signoff-early
 	$(MAKE) check-scan SCAN_DB=$(BUILD)/stitch.odb

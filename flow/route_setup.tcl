@@ -4,12 +4,14 @@ set ::clock_tree_built 1
 read_constraints
 
 # LAYERS
-# Signals on Metal2 to Metal5. Metal2 carries the cells' pin access and the SRAM pins, so
-# most of its tracks are held back from global routing; Metal3 half, the upper layers a
-# sixth. With a flat fifth held back the detailed router crowded Metal2 and Metal3.
+# Signals on Metal2 to Metal5. Metal2 carries the cells' pin access and the SRAM pins, so half
+# of its tracks are held back from global routing, Metal3 about a third, the upper layers a
+# sixth. With 0.65 and 0.5 on Metal2 and Metal3 the horizontal band under bank 4 and the spine
+# beside it overflowed, and the router sent about 20 nets across the bank, where the detailed
+# router left them as shorts (runs/closure_routed.rst).
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # BANKS

@@ -1,0 +1,78 @@
+# TIMING ECO ROUND (ECO_ROUND = 1, 2 or 3)
+# The 137.5 MHz revision: core_clk at 7.27 ns and axil_clk at 14.54 ns on the frozen routed
+# database of the base. A round starts from the database of the round before (the base's
+# final.odb for the first), reads its extracted parasitics, repairs setup and then hold at
+# the ECO's period, routes what changed, extracts again and reports.
+#
+# What the specification freezes stays: function, outline, pins, SRAM placement and the
+# clock tree's topology. A round only resizes cells, swaps their pins, and inserts buffers
+# on data nets through the repair commands; it adds no flop and leaves clock nets alone.
+# scripts/eco_count.tcl (make check-eco-count) counts the changes of all rounds together
+# against 3% of the frozen instances.
+source flow/routed.tcl
+set round $::env(ECO_ROUND)
+if {$round ni {1 2 3}} {
+    error "ECO_ROUND is $round; the specification allows rounds 1 to 3"
+}
+set stage_name eco_round$round
+set report_dir $stage_dir/reports/eco_round$round
+set parasitics_dir $stage_dir/parasitics
+set previous [expr {$round == 1 ? "final" : "eco_round[expr {$round - 1}]"}]
+set ::clock_tree_built 1
+set ::core_period 7.27
+load_stage $previous
+read_eco_constraints
+source flow/route_setup.tcl
+start_steps
+
+# MARGINS
+# The same reasons as in flow/post_route.tcl: new and resized cells are timed on estimates
+# until the round's last extraction. Setup keeps 30 ps, which the post-route repair's
+# extracted figures followed to within a few ps; hold keeps the base's 50 ps.
+set setup_margin 0.03
+set hold_margin 0.05
+
+# BEFORE
+# The first round extracts the base; a later round reads what the round before it extracted.
+read_parasitics $previous [expr {$round == 1}]
+step_done "parasitics"
+report_figures ${stage_name}_before
+step_done "report before"
+set states_before [start_edits]
+step_done "remove fillers"
+
+# SETUP
+# Sizing and pin swaps first, on every violating endpoint. Rebuffering and cloning build their
+# trees from global routes that a routed database has only as they follow its wires
+# (RSZ-0074), and removing a buffer could undo a hold repair of the base.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+step_done "setup by sizing"
+
+# Then, on the paths that sizing left, buffers on data nets, estimated from placement as the
+# base's slew repair is.
+if {[sta::worst_slack -max -corner slow] < 0} {
+    est::set_parasitics_src placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning \
+        -skip_buffer_removal -verbose
+    step_done "setup by buffers"
+}
+
+# HOLD
+# The sizing can speed up a short path too.
+repair_timing -hold -hold_margin $hold_margin -verbose
+step_done "hold"
+
+# ROUTING
+legalize_edits $states_before
+step_done "legalization"
+puts "$stage_name: [unroute_edits $states_before] instances changed in this round"
+route_edits
+
+# AFTER
+read_parasitics $stage_name
+step_done "extract"
+report_figures $stage_name
+step_done "report after"
+save_stage $stage_name
+close $runtimes

@@ -1,0 +1,178 @@
+# POST-ROUTE REPAIR
+# On the routed database, with extracted parasitics: hold that the tree's skew causes, then
+# hold and removal at the fast, typical and slow corners, slew and capacitance, and setup at
+# the slow corner; then the changed nets are routed again, the block extracted again and
+# reported at both periods.
+source flow/routed.tcl
+set stage_name post_route
+set report_dir $stage_dir/reports/post_route
+set parasitics_dir $stage_dir/parasitics
+set ::clock_tree_built 1
+load_stage route
+source flow/route_setup.tcl
+start_steps
+set block [ord::get_db_block]
+
+# MARGINS
+# Hold: every new cell is timed on a placement estimate until the last extraction, and the
+# reroute moves its neighbours' wires, so the repairs leave 50 ps beyond the 50 ps of hold
+# uncertainty. Setup: the same estimates, on paths of sized cells. Slew and capacitance:
+# the estimate follows Steiner trees, which the routed nets exceed.
+set hold_margin 0.05
+set setup_margin 0.05
+set electrical_margin 10
+
+# BEFORE REPAIR
+read_parasitics route
+step_done "extract"
+report_figures route
+step_done "report before repair"
+set states_before [start_edits]
+step_done "remove fillers"
+
+# SKEW-CAUSED HOLD
+# A hold miss that the clock skew alone explains, with the capture clock later than the
+# launch clock by more than the miss, is first mended at the launching leaf: a delay cell
+# in front of the leaf buffer delays every register on that leaf. It stays only where the
+# paths into those registers keep the hold margin and the paths out of them the setup
+# margin. Leaves of port registers are left alone, since sign-off bounds their skew to the
+# mean arrival.
+proc worst_path_slack {args} {
+    set worst 1e30
+    foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [$end slack] * 1e9)}]
+    }
+    return $worst
+}
+
+proc remove_buffer {buffer} {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+}
+
+set leaf_drivers {}
+foreach corner {fast typ slow} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$end check_role] ne "hold" || [$end slack] - [$end clk_skew] < 0} {
+            continue
+        }
+        set start [get_property $end startpoint]
+        if {[$start is_top_level_port]} {
+            continue
+        }
+        set clock_pin [[sta::sta_to_db_inst [$start instance]] findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                dict set leaf_drivers [$iterm getInst] 1
+            }
+        }
+    }
+}
+# scan_en reaches every register, and sign-off holds it constant in each mode.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ne "scan_en"} {
+        lappend data_inputs $port
+    }
+}
+set outcomes {}
+foreach driver [dict keys $leaf_drivers] {
+    set leaf [[$driver findITerm X] getNet]
+    # Registers and the tree's dummy loads only, no clock gate or further buffer.
+    set registers_only 1
+    foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ([[$inst getMaster] isSequential]
+                && ![string match *lgcp* [[$inst getMaster] getName]])} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                set registers_only 0
+            }
+        }
+    }
+    if {!$registers_only} {
+        dict incr outcomes "other loads"
+        continue
+    }
+    set registers [get_cells -of_objects [get_pins -of_objects [get_nets [$leaf getName]] -filter "direction == input"]]
+    if {[llength [find_timing_paths -from $data_inputs -to $registers -group_path_count 1]]
+            || [llength [find_timing_paths -from $registers -to [all_outputs] -group_path_count 1]]} {
+        dict incr outcomes "port registers"
+        continue
+    }
+    set hold_out [worst_path_slack -from $registers -path_delay min]
+    set parent [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] x y
+    set outcome "no room"
+    foreach cell {sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+        buffer_loads $cell [$driver getName]_delay [$leaf getName]_delay $parent [list [$driver findITerm A]] $x $y "" 1
+        set buffer [$block findInst [$driver getName]_delay]
+        if {[worst_path_slack -to $registers -path_delay min] >= $hold_margin
+                && [worst_path_slack -from $registers -path_delay max] >= $setup_margin} {
+            puts [format "post_route: %s delayed by %s, hold out of its registers %.3f to %.3f ns" \
+                [$leaf getName] $cell $hold_out [worst_path_slack -from $registers -path_delay min]]
+            set outcome "delayed by $cell"
+            break
+        }
+        remove_buffer $buffer
+    }
+    dict incr outcomes $outcome
+}
+puts "post_route: [dict size $leaf_drivers] leaves launch skew-caused hold misses: $outcomes"
+step_done "skew-caused hold"
+
+# HOLD AND REMOVAL
+# One repair covers the fast, typical and slow corners, and removal checks with hold.
+repair_timing -hold -hold_margin $hold_margin -verbose
+step_done "hold"
+
+# SLEW AND CAPACITANCE
+# repair_design estimates the nets that it changes from their placement and leaves the
+# extracted parasitics on every other net. On a routed database repair_timing reads global
+# routes instead, which this database has only as they follow the detailed wires, and
+# repair_design stopped on one of them with RSZ-0074.
+est::set_parasitics_src placement
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
+step_done "slew and capacitance"
+
+# SETUP
+# Sizing and pin swaps only. Rebuffering and cloning build their trees from the global
+# routes (RSZ-0074 as above), and removing a buffer can undo a hold repair.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+step_done "setup"
+
+# ROUTING
+legalize_edits $states_before
+step_done "legalization"
+unroute_edits $states_before
+route_edits
+
+# AFTER REPAIR
+read_parasitics post_route
+step_done "extract"
+report_figures post_route
+step_done "report after repair"
+save_stage post_route
+
+# ECO PERIOD
+# The headroom for the ECO: the same database at 7.27 ns. The SPEF is read again after the
+# constraints, since a load set after it is timed wrongly.
+read_eco_constraints
+read_parasitics post_route 0
+report_figures post_route_7.27 setup
+step_done "report at 7.27 ns"
+close $runtimes

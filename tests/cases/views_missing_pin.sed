@@ -1,0 +1,1 @@
+/^  PIN m_axis_tlast$/,/^  END m_axis_tlast$/d
