@@ -2,55 +2,96 @@ XENG integration notes
 ======================
 
 These notes are for the chip top that places four XENG blocks, one per sub-band.
-The block is delivered as a routed database, GDS, LEF, Liberty at the slow and fast corners, the netlist, SPEF and the SDC of each mode, with the pin order.
+Each block is one flat level, ``xeng``, 2332.32 x 1674.54 um, with nine kit SRAMs inside.
+Two revisions are delivered from the same pins and outline: the base at 132 MHz, for the prototype boards, and the ECO revision at 137.5 MHz.
+``make views`` builds the hand-off views of both from their routed databases (see Views below).
 
 Clocks
 ------
 
-* ``core_clk`` runs at 132 MHz in the base revision and 137.5 MHz in the ECO revision.
-  The chip's clock buffer sits off the southwest corner, and the block's clock pins are on the south edge near that corner.
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge, layer
+     - position (um)
+     - base
+     - ECO revision
+   * - ``core_clk``
+     - south, Metal2
+     - x 247.20
+     - 7.58 ns (132 MHz)
+     - 7.27 ns (137.5 MHz)
+   * - ``axil_clk``
+     - south, Metal2
+     - x 284.64
+     - 15.16 ns
+     - 14.54 ns
+
+* The chip's clock buffer must stand off the southwest corner and drive both pins from there, with equal delay to each pin.
+  The block's trunk starts at the ``core_clk`` pin, so a long chip-level wire along the south edge adds to the block's own insertion.
 * ``axil_clk`` must be ``core_clk`` divided by two outside the block, with its rising edges aligned to those of ``core_clk``.
-  Paths between the two clocks are timed as single-cycle paths, so the divider's output must arrive at the ``axil_clk`` pin within the skew that the block's Liberty assumes.
+  Paths between the two clocks are timed as single-cycle paths, and the block's ``axil_clk`` tree is balanced to ``core_clk`` at the crossing registers, so the two pins must be driven with the same latency.
 * In the shift mode both clock pins run at 25 MHz.
+
+The block's insertion delay, measured from each clock pin on the extracted slow-corner SPEF of the sign-off run over every register and SRAM clock pin (``make check-clock-tree``), is for the chip's tree to balance against:
+
+{{INSERTION_TABLE}}
+
+The specification's limits are 2.7 ns of insertion and 0.6 ns of skew.
 
 Resets
 ------
 
 * ``core_rst_n`` and ``axil_rst_n`` are active low and may be asserted at any time.
   Each must be held low for at least four ``core_clk`` cycles.
+  Each is released inside the block through its own two-stage synchronizer.
 * ``core_rst_n`` is the ARESETn of both AXI4-Stream ports.
   The integrator's m_axis slave must share it, because a core reset drops TVALID without a handshake.
   A fill cut by a core reset ends without TLAST, and the fill sequence number restarts at 0.
 * The channelizer may keep streaming through a core reset.
   After the reset the block drops beats through the next TLAST and counts the fill in DROPPED_FILLS.
+* A core reset alone empties the datapath and returns the registers to their reset values, but keeps the baseline list.
+  It answers an AXI4-Lite access that it cuts with SLVERR and read data 0.
+* An ``axil_rst_n`` alone clears only the AXI4-Lite slave, and a response in flight is dropped.
+  An access that the core had already taken completes in the core, one that it had not is dropped, and neither gets a response (doc/interface.rst, Resets).
 
 Ports and timing budgets
 ------------------------
 
 Port budgets count from the mean clock arrival at the block's registers.
+Both revisions keep the same fractions of their own period, so only the nanoseconds change.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - edge
-     - input and output delay outside the block
+     - delay outside the block
+     - base (ns)
+     - ECO revision (ns)
    * - ``s_axis_*`` (channelizer)
      - west, south band
      - 45% of the ``core_clk`` period
+     - 3.411
+     - 3.272
    * - ``m_axis_*`` (integrator)
      - east, south band
      - 50% of the ``core_clk`` period
+     - 3.790
+     - 3.635
    * - ``s_axil_*``
      - south, from the southwest corner
      - 40% of the ``axil_clk`` period
-   * - clocks, resets
-     - south, beside the AXI4-Lite pins
-     -
-   * - ``scan_*``
+     - 6.064
+     - 5.816
+   * - ``scan_in``, ``scan_out`` in the functional mode
      - south, east of the clocks
-     -
+     - 50% of the chain's clock period
+     - 3.790 or 7.580
+     - 3.635 or 7.270
 
+Every port is timed with an ``sg13g2_buf_4`` driver and a 10 fF load, and hold with no delay outside.
 ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` are not registered inside the block, so their paths end at the output stages behind the pins.
 Every other input goes to a register next to its pin, and every output leaves from a register.
 
@@ -58,9 +99,13 @@ Power
 -----
 
 * VDD and VSS enter on TopMetal1 vertical straps, which are the block's supply pins.
-  TopMetal2 is left free for the chip's grid.
-* The block keeps its own static IR drop within the specification's 3% per rail, measured from its TopMetal1 pins.
-  The chip's share of the drop adds to the block's, so the chip grid must hold its own part so that the sum stays within the chip's budget.
+  TopMetal2 is left free for the chip's grid, which must reach the TopMetal1 straps from above.
+* Signals use Metal1 to Metal5, and the LEF abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip can route over the block on TopMetal2 only.
+
+{{POWER_TABLE}}
+
+The block's share is measured from its own TopMetal1 pins.
+The chip's own grid drop adds to it, so the chip grid must keep its part within what remains of the 3% per rail.
 
 Test
 ----
@@ -70,3 +115,49 @@ Test
   ``scan_mode`` high makes the reset pins drive the flops' resets directly.
   Both must be 0 in functional mode.
 * The SRAMs are not scanned and their BIST ports are tied off inside the block.
+
+Views
+-----
+
+``make views`` writes into ``build/views/base`` and ``build/views/eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - GDS
+     - ``build/flow/final.gds``, ``build/flow/eco.gds``
+     - KLayout from the routed DEF
+   * - LEF abstract
+     - ``xeng.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - Liberty, slow, typical and fast
+     - ``xeng_slow.lib``, ``xeng_typ.lib``, ``xeng_fast.lib``
+     - ``write_timing_model``, one OpenROAD session per corner
+   * - netlist
+     - ``xeng.v``
+     - ``write_verilog`` without fill cells
+   * - SPEF, one per corner
+     - ``xeng_slow.spef``, ``xeng_typ.spef``, ``xeng_fast.spef``
+     - the kit's extraction rules, capacitance scaled by 1.12 and 0.88 at the slow and fast corners as in sign-off
+   * - SDC as signed off
+     - ``xeng.sdc``
+     - the functional constraints at the revision's period, with propagated clocks
+   * - pin order
+     - ``pin_order.csv``
+     - ``scripts/pin_order.py`` from the LEF: edge, order along it, layer and position of each pin
+
+Each Liberty model is written in a session with only its own corner loaded, because with all three loaded the fast model's clock-to-output arcs came out as slow as the slow corner's, which would hide hold misses at the top.
+The clock pins' driving cell is left out of the models, so that the chip's tree is not counted twice.
+``scripts/check_views.py`` compares, for each revision, the pins of the LEF and of the three Liberty models (names with bus bits expanded, directions, supply pins), the Liberty area against the LEF size, and the pin order against the LEF's pin shapes, and ``make views`` checks that both revisions give the same pin order.
+It does not compare timing values.
+
+The Liberty models are for placing and closing the chip's paths to the block, not for sign-off.
+Their clock-to-output arcs came out earlier than a timing report of the same path in the block (2.740 ns against 2.793 to 3.145 ns on ``m_axis_tlast`` at the slow corner, older routed database), and they have no arcs for ``scan_en``, ``scan_mode``, the constant outputs or ``s_axil_wstrb``, since the functional mode holds or leaves them.
+
+Open items
+----------
+
+{{OPEN_ITEMS}}

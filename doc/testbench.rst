@@ -184,6 +184,12 @@ With them the bench caught 28 of 30 mutants: the inverted gate clock, ``bank_wri
 The sign-off's design check refuses a bench that reaches inside the design (``bench/inside``, for both ``bind`` statements), so the checkers are not part of the bench and the score stays at 25 of 30.
 The only one of the three that changes anything at the ports is the accept check, and only the order of words within a fill, which the interface leaves free.
 
+A check of that order against the reference model's cycle mode was tried next, so that ``same_bank`` would fail when the order changes.
+The model does not give the RTL's order: at the default parameters 103 of the 256 words of each ``same_bank`` fill stand in the same place in both, and 97 to 138 of 256 in the other cases, the first difference coming within the first six words.
+The model and the RTL agree cycle by cycle for the first 90 cycles of a ``same_bank`` fill and then part, because the RTL's lane rotation runs freely from reset while the model's starts at each fill, the RTL reloads a finished slot about three cycles later, and its fetch reaches the first slot six cycles after the fill start against two in the model.
+An order taken from the RTL itself would only record the design, so no order check was added and the mutant remains a survivor.
+A run of the mutant check after this (default draw) gave 25 of 30 over all modules and 18 of 20 in control logic.
+
 A constant changed from HALF_FILLING to HALF_TAKEN in ``xeng_ingest`` is drawn as well. Ingest compares the half states only with HALF_FREE and HALF_FULL, so the two codes behave alike. The check proves this mutant equivalent only when its proof finishes in time, and otherwise counts it as a survivor.
 
 What is not checked

@@ -15,7 +15,6 @@ if {$round ni {1 2 3}} {
     error "ECO_ROUND is $round; the specification allows rounds 1 to 3"
 }
 set stage_name eco_round$round
-set report_dir $stage_dir/reports/eco_round$round
 set parasitics_dir $stage_dir/parasitics
 set previous [expr {$round == 1 ? "final" : "eco_round[expr {$round - 1}]"}]
 set ::clock_tree_built 1
@@ -23,6 +22,7 @@ set ::core_period 7.27
 load_stage $previous
 read_eco_constraints
 source flow/route_setup.tcl
+set report_dir $stage_dir/reports/eco_round$round
 start_steps
 
 # MARGINS
@@ -34,7 +34,10 @@ set hold_margin 0.05
 
 # BEFORE
 # The first round extracts the base; a later round reads what the round before it extracted.
-read_parasitics $previous [expr {$round == 1}]
+if {$round == 1} {
+    extract_spef final $stage_dir/final.odb
+}
+read_parasitics $previous
 step_done "parasitics"
 report_figures ${stage_name}_before
 step_done "report before"
@@ -70,6 +73,7 @@ puts "$stage_name: [unroute_edits $states_before] instances changed in this roun
 route_edits
 
 # AFTER
+extract_spef $stage_name
 read_parasitics $stage_name
 step_done "extract"
 report_figures $stage_name

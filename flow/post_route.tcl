@@ -5,11 +5,11 @@
 # reported at both periods.
 source flow/routed.tcl
 set stage_name post_route
-set report_dir $stage_dir/reports/post_route
 set parasitics_dir $stage_dir/parasitics
 set ::clock_tree_built 1
 load_stage route
 source flow/route_setup.tcl
+set report_dir $stage_dir/reports/post_route
 start_steps
 set block [ord::get_db_block]
 
@@ -23,6 +23,7 @@ set setup_margin 0.05
 set electrical_margin 10
 
 # BEFORE REPAIR
+extract_spef route $stage_dir/route.odb
 read_parasitics route
 step_done "extract"
 report_figures route
@@ -162,6 +163,7 @@ unroute_edits $states_before
 route_edits
 
 # AFTER REPAIR
+extract_spef post_route
 read_parasitics post_route
 step_done "extract"
 report_figures post_route
@@ -172,7 +174,7 @@ save_stage post_route
 # The headroom for the ECO: the same database at 7.27 ns. The SPEF is read again after the
 # constraints, since a load set after it is timed wrongly.
 read_eco_constraints
-read_parasitics post_route 0
+read_parasitics post_route
 report_figures post_route_7.27 setup
 step_done "report at 7.27 ns"
 close $runtimes

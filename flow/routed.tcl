@@ -40,23 +40,37 @@ proc step_done {name} {
 # The kit's extraction rules are nominal only. The slow and fast corners read the same
 # extraction with every capacitance 12% higher and lower, through the SPEF's C_UNIT, as
 # the sign-off's parasitics are scaled.
-proc read_parasitics {name {extract 1}} {
+#
+# After extract_parasitics in a session, the detailed router misread the routed database
+# and found 1.3 million violations in its first pass, against a few hundred without it
+# (runs/closure_routed.rst). An extraction ahead of a route therefore runs in a session of
+# its own on the saved database (DB_FILE, flow/extract.tcl); one after the last route of a
+# stage runs in the stage's own session.
+proc extract_spef {name {db_file ""}} {
     set typical $::parasitics_dir/${name}_typ.spef
-    if {$extract} {
+    file mkdir $::parasitics_dir
+    if {$db_file eq ""} {
         extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
         write_spef $typical
-        set channel [open $typical]
-        set text [read $channel]
-        close $channel
-        foreach {corner scale} {slow 1.12 fast 0.88} {
-            if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-                error "$typical has no C_UNIT line of 1 PF"
-            }
-            set channel [open $::parasitics_dir/${name}_$corner.spef w]
-            puts -nonewline $channel $scaled
-            close $channel
-        }
+    } else {
+        set ::env(EXTRACT_DB) $db_file
+        set ::env(EXTRACT_SPEF) $typical
+        exec openroad -exit -no_init -threads 4 flow/extract.tcl >@ stdout 2>@ stderr
     }
+    set channel [open $typical]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "$typical has no C_UNIT line of 1 PF"
+        }
+        set channel [open $::parasitics_dir/${name}_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+    }
+}
+
+proc read_parasitics {name} {
     foreach corner {slow typ fast} {
         read_spef -corner $corner $::parasitics_dir/${name}_$corner.spef
     }

@@ -42,6 +42,7 @@ if {$part eq "netlist"} {
     read_db $db_file
 
     set parasitics_dir $views_dir
+    extract_spef xeng
     read_parasitics xeng
     read_views_constraints $sdc_file
     write_sdc -no_timestamp $views_dir/xeng.sdc

@@ -318,6 +318,36 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - not routed
      -
      - closure.rst
+   * - closure: second version, detailed route (ad4e725)
+     - detailed route, 64 passes
+     -
+     -
+     -
+     -
+     - 621
+     - 178 violations, stalled over bank 4
+     -
+     - closure_routed.rst
+   * - closure: Metal2 and Metal3 adjustments 0.5 and 0.35
+     - global route after repair
+     - -0.753
+     - -1.053, -166.359, 624
+     - -37.746
+     - -0.128 (fast)
+     - 0
+     - 0 after 8 passes, antennas 0
+     -
+     - closure_routed.rst
+   * - closure: routed, before post-route repair
+     - detailed route, antennas, fill; own extraction
+     - -2.472
+     -
+     - -23.159
+     - -0.071 (fast), -0.005 (typical)
+     - 0
+     - 0
+     -
+     - closure_routed.rst
    * - flow checks on bad inputs
      - each stops where intended
      -
