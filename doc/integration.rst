@@ -36,7 +36,21 @@ Clocks
 
 The block's insertion delay, measured from each clock pin on the extracted slow-corner SPEF of the sign-off run over every register and SRAM clock pin (``make check-clock-tree``), is for the chip's tree to balance against:
 
-{{INSERTION_TABLE}}
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - base, slow corner
+     - ECO revision
+   * - ``core_clk``, 9,729 sinks with 17 SRAM clock pins
+     - 2.312 to 2.887 ns, skew 0.575 ns
+     - not yet built
+   * - ``axil_clk``, 74 sinks
+     - 2.795 to 2.819 ns, skew 0.024 ns
+     - not yet built
+
+The base figures come from the post-route database of commit 33a37bd (runs/closure_routed.rst), whose routing is not yet clean, and the sign-off run of the same database gives mean arrivals of 2.410 ns (``core_clk``) and 2.675 ns (``axil_clk``).
+The ECO may resize clock buffers but keeps the tree's topology, so its insertion is expected close to the base's.
 
 The specification's limits are 2.7 ns of insertion and 0.6 ns of skew.
 
@@ -102,7 +116,18 @@ Power
   TopMetal2 is left free for the chip's grid, which must reach the TopMetal1 straps from above.
 * Signals use Metal1 to Metal5, and the LEF abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip can route over the block on TopMetal2 only.
 
-{{POWER_TABLE}}
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - run
+   * - power on the workload bench, typical corner
+     - 107.7 mW (clock 33.1 mW, SRAMs 10.5 mW); an estimate from zero-delay activity
+     - sign-off power check, runs/closure_routed.rst
+   * - static IR drop inside the block
+     - 0.096% (1.155 mV) of the 3% per rail
+     - sign-off ir check, runs/closure_routed.rst
 
 The block's share is measured from its own TopMetal1 pins.
 The chip's own grid drop adds to it, so the chip grid must keep its part within what remains of the 3% per rail.
@@ -160,4 +185,20 @@ Their clock-to-output arcs came out earlier than a timing report of the same pat
 Open items
 ----------
 
-{{OPEN_ITEMS}}
+The base is not signed off and the ECO revision has not been built. signoff/pending lists every open item with its figure, and these matter at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, base
+     - -0.796 ns at 20 endpoints, all of them registers or clock-gate enables inside the block
+   * - hold, base
+     - -0.035 ns at one SRAM input, slow corner
+   * - clock insertion
+     - 2.887 ns ``core_clk``, 2.819 ns ``axil_clk``, against 2.7 ns
+   * - routing, DRC, LVS
+     - the last recorded database lost the router's patches to extraction; one VDD to VSS short not yet diagnosed
+   * - ECO revision at 137.5 MHz
+     - the base misses 7.27 ns by 1.097 ns at 190 endpoints (estimate)

@@ -270,3 +270,31 @@ The gated branch takes 0.17 ns more than its budget, so the latest sink misses 2
 The gate position also costs the enable paths (T2).
 Skew is the spread left by the balance, one delay cell of 0.12 to 0.18 ns, plus what the estimate misses against the extracted parasitics.
 The tree is judged by ``scripts/check_clock_tree.tcl`` on the extracted slow-corner SPEF over every register and SRAM clock pin.
+
+Closure
+-------
+
+The routed database is repaired on its own extraction (flow/post_route.tcl), and the ECO rounds repair in the same way (flow/eco_round.tcl).
+The extraction uses the kit's nominal rules, with every capacitance 12% higher at the slow corner and 12% lower at the fast corner, as the sign-off scales its parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+     - reason
+   * - hold, base and ECO
+     - 50 ps beyond the 50 ps hold uncertainty
+     - new cells are timed on placement estimates until the last extraction, and the reroute moves the wires beside them; a margin of 30 ps has been seen to leave nothing at sign-off
+   * - setup, base
+     - 50 ps
+     - the same estimates, on paths of resized cells
+   * - setup, ECO
+     - 30 ps
+     - an ECO round changes fewer cells, and each one counts against the 3% budget
+   * - slew and capacitance
+     - 10% of the limit
+     - the estimate follows Steiner trees, which routed nets exceed
+
+The base keeps no setup margin beyond these for the ECO.
+At 7.27 ns the repaired base misses by 1.097 ns at 190 endpoints (runs/closure_routed.rst), which a repair limited to 3% of the instances cannot be expected to recover, so the headroom has to come from the base's placement and tree.

@@ -73,10 +73,11 @@ puts "$stage_name: [unroute_edits $states_before] instances changed in this roun
 route_edits
 
 # AFTER
+# Saved before the extraction, which drops the router's patches (flow/post_route.tcl).
+save_stage $stage_name
 extract_spef $stage_name
 read_parasitics $stage_name
 step_done "extract"
 report_figures $stage_name
 step_done "report after"
-save_stage $stage_name
 close $runtimes

@@ -163,12 +163,14 @@ unroute_edits $states_before
 route_edits
 
 # AFTER REPAIR
+# The database is saved before the extraction, which drops the router's patches from the
+# wires (19,000 minimum-area violations in sign-off's routing check when it came first).
+save_stage post_route
 extract_spef post_route
 read_parasitics post_route
 step_done "extract"
 report_figures post_route
 step_done "report after repair"
-save_stage post_route
 
 # ECO PERIOD
 # The headroom for the ECO: the same database at 7.27 ns. The SPEF is read again after the

@@ -348,6 +348,16 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 0
      -
      - closure_routed.rst
+   * - closure: post-route repair, sign-off (33a37bd)
+     - GDS, whole sign-off
+     - -0.796
+     - -1.097, -27.718, 190 (own extraction)
+     - -2.451
+     - -0.035 (slow)
+     - 0
+     - 19,212 in the routing check (patches dropped by extraction), 10 DRC, 1 LVS short
+     - 1,539,097
+     - closure_routed.rst
    * - flow checks on bad inputs
      - each stops where intended
      -

@@ -7,25 +7,29 @@ Its planned size of about 33,000 standard cells was corrected by trial synthesis
 
 ![placement with the channels and the clock trunk](runs/floorplan_closure.png)
 
-The placement of the closure runs (runs/closure.rst): SRAMs, cell density, the channel fences and the clock trunk. The last routed layout is in runs/second_full_pass.rst.
+The placement of the closure runs (runs/closure.rst): SRAMs, cell density, the channel fences and the clock trunk.
+
+Two revisions share the pins and the outline: the base at 132 MHz and a timing ECO of it at 137.5 MHz (flow/eco_round.tcl, signoff/xeng_eco.toml).
+The design is not signed off, and the ECO revision has not been built yet.
 
 ## Targets and results
 
-Figures before extraction are estimates: placement and the tree stage use placement parasitics, global routing its own. The routed figures come from the sign-off run on the database that commit 8f62f64 builds (runs/second_full_pass.rst); the closure figures from the flow of this commit, run to global routing only (runs/closure.rst). The RTL is that of c31a817.
+The routed figures come from the whole sign-off run on the post-route database that commit 33a37bd builds (runs/closure_routed.rst), with the RTL of c31a817. Figures marked estimate rest on the flow's own extraction or on placement parasitics.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 132 MHz (7.58 ns) | routed and extracted (second pass): setup WNS -0.303 ns at the slow corner, 40 endpoints; hold -0.231 ns fast, -0.140 ns typical, -0.076 ns slow. Closure run at global routing: WNS -0.653 ns, 140 endpoints, hold -0.102 ns fast (estimate) | runs/second_full_pass.rst, runs/closure.rst |
-| core clock after the ECO | 137.5 MHz (7.27 ns) | closure run at global routing: WNS -0.953 ns, TNS -115.6 ns, 509 endpoints (estimate) | runs/closure.rst |
-| fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | doc/testbench.rst |
-| standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 at N = 12 (buffers and ties aside) | runs/synthesis_n12.rst |
-| starting utilization | 50% | 50.00%, core 2312.16 x 1651.86 um | runs/second_full_pass.rst |
-| die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2, fixed in flow/floorplan.tcl | flow/floorplan.tcl |
-| clock insertion delay | at most 2.7 ns, slow corner, every sink | extracted (second pass): 2.089 to 3.039 ns over 9,729 core_clk sinks with the 17 SRAM clock pins; closure tree on placement parasitics: 2.525 to 2.768 ns (estimate) | runs/second_full_pass.rst, runs/closure.rst |
-| clock skew | at most 0.6 ns | extracted (second pass): 0.951 ns; closure tree on placement parasitics: 0.242 ns, axil_clk 2.745 to 2.780 ns (estimate) | runs/second_full_pass.rst, runs/closure.rst |
-| line and branch coverage | 90% | 100% of lines, 99.3% of branches | sign-off coverage check |
-| routing | clean | second pass: 430 violations in the sign-off's routing check and 36 shorts, all over banks 0 and 4; 1 LVS short, 1 DRC marker. Closure run: 621 global-route overflow, about 19 nets still over bank 4, not detail-routed | runs/second_full_pass.rst, runs/closure.rst |
-| static IR drop | 3% per rail | 0.095% VDD, 0.075% VSS | runs/second_full_pass.rst |
+| target | specification | base, 132 MHz | ECO, 137.5 MHz | run |
+|---|---|---|---|---|
+| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS -0.796 ns, 20 of 20,249 endpoints; hold -0.035 ns slow (1 endpoint), met at fast and typical | not built; the base at 7.27 ns: -1.097 ns, TNS -27.7 ns, 190 endpoints (own extraction, estimate) | runs/closure_routed.rst |
+| fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | same RTL | doc/testbench.rst |
+| standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 97,277 placed with buffers, ties, tree and diodes | | runs/synthesis_n12.rst, sign-off |
+| die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2; utilization 61.2% after routing | frozen | flow/floorplan.tcl |
+| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.312 to 2.887 ns, axil_clk 2.795 to 2.819 ns (own check, sign-off SPEF) | not built | runs/closure_routed.rst |
+| clock skew | at most 0.6 ns | 0.575 ns core_clk, 0.024 ns axil_clk (own check); 0.547 ns (sign-off) | not built | runs/closure_routed.rst |
+| slew, capacitance | 1 ns, Liberty limits | 112 pins over 1 ns at the slow corner, 3 over capacitance | not built | runs/closure_routed.rst |
+| routing, DRC, LVS | clean | first route clean (0 violations, 0 antennas); the post-route database lost the router's patches to extraction: 19,212 routing violations, 10 DRC markers, 1 VDD to VSS short | not built | runs/closure_routed.rst |
+| line and branch coverage | 90% | 100% of lines, 99.3% of branches | same RTL | sign-off coverage check |
+| mutants | 26 of 30 | 25 of 30 | same RTL | doc/testbench.rst |
+| power on the workload | | 107.7 mW (typical corner, estimate) | not built | sign-off power check |
+| static IR drop | 3% per rail | 0.096% (1.155 mV) | not built | sign-off ir check |
 
 ## RTL freeze
 
@@ -40,12 +44,14 @@ The die outline above is what that netlist and the 50% starting utilization give
 - `doc/units.rst`: the signals between units.
 - `doc/design_review.rst`: the review table.
 - `doc/testbench.rst`: the bench and its runs.
+- `doc/integration.rst`: integration notes for the chip top, with the hand-off views.
+- `eco/`: patches of a functional ECO; the timing ECO needs none.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Tools
 
 The flow needs the tools installed on the build machine: Yosys (with read_slang), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform ($FLOW_HOME), the IHP SG13G2 PDK ($PDK_ROOT), Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
-Sign-off is the installed command `signoff`, configured in `signoff/xeng.toml`; the project needs it and does not carry it.
+Sign-off is the installed command `signoff`, configured in `signoff/xeng.toml` for the base and `signoff/xeng_eco.toml` for the ECO revision; the project needs it and does not carry it.
 
 ## Test
 
@@ -56,18 +62,24 @@ make test
 runs the model's tests, the structural check of the handshake and list clears (on the RTL and on a bad copy that it must reject), the four-state reset check, `signoff run signoff/xeng.toml --only lock,design,bench,coverage,mutants`, the flow from synthesis through global placement and scan stitching with the floorplan and scan-chain check, `signoff run --early` on the placed database and the scan shift simulation of the stitched chains.
 CI runs the same command through `.ci/run`.
 
-`make place` continues through detailed placement with timing reports, `make route` and `make gds` through the clock tree, routing and the GDS.
-Each flow stage runs on the thread count pinned in the Makefile (eight, twelve for detailed routing), so that a rebuild repeats the recorded database.
+`make place` continues through detailed placement with timing reports, `make route` through the clock tree, routing and antenna repair, `make post_route` through the repair on the routed database and `make gds` to the GDS.
+Each flow stage runs on the thread count pinned in the Makefile (eight; six for the global-route stages; twelve for detailed routing, antenna repair and the post-route repair; eight for the ECO rounds), so that a rebuild repeats the recorded database.
+Routes after the first are bounded to 20 passes and 10 after antenna repair (`DRT_BOUNDS`, runs/closure_routed.rst).
+`make eco` builds the 137.5 MHz revision from the base's final database in `ECO_ROUNDS` rounds (at most three), proves each round's netlist equivalent to the frozen one (`make eco-equiv`) and counts the changed instances against 3% (`make check-eco-count`).
+`make views` builds the hand-off views of both revisions into build/views (doc/integration.rst, Views) and checks that the LEF, the Liberty models and the pin order agree.
 `make pictures` draws the placement with the channels and the clock trunk, the clock tree and the congestion map of the last global route into build/flow/pictures, and `make report-periods PERIODS_STAGE=NAME` reports setup at the slow corner at both 7.58 ns and the ECO's 7.27 ns, with hold at the fast corner, for a stage's database.
-`make signoff` rebuilds everything from a clean checkout to the GDS, runs `signoff run signoff/xeng.toml` whole (both modes, `func` and `shift`, at the slow, typical and fast corners) and then the project's own checks on the final database: the floorplan and scan-chain check, the four-state reset check, the scan shift simulation through all eight chains, and the clock insertion and skew check (`make check-clock-tree`). Each own check is also run on a bad input that it must reject (runs/own_checks.rst). Its exit status is the sign-off verdict's.
+`make signoff` rebuilds everything from a clean checkout to both GDS files, runs `signoff run` whole on `signoff/xeng.toml` and then on `signoff/xeng_eco.toml` (both modes, `func` and `shift`, at the slow, typical and fast corners), and then the project's own checks on both final databases: the floorplan and scan-chain check, the four-state reset check, the scan shift simulation through all eight chains, the clock insertion and skew check (`make check-clock-tree`), the ECO's equivalence per round and its instance count. Each own check is also run on a bad input that it must reject (runs/own_checks.rst). Its exit status follows the two verdicts and the own checks.
+
+The ECO level's limits file is generated from the locked limits with the 137.5 MHz clocks (scripts/eco_config.py; `make check-eco-config` keeps it current and shows the generator failing on limits without the axil_clk entry). The sign-off's `[frozen]` items cannot express the changes that an ECO round may make (moved cells, resized clock buffers), so scripts/eco_count.tcl holds the SRAM placement, the clock tree's topology, the ban on new flops and the 3% budget instead; it counts every CORE and BLOCK instance except fill and decap cells, which the fill step replaces after each routed change.
 
 ## Open items
 
-The design is not signed off. Every miss of the sign-off run stands in `signoff/pending` with its figure and cause, and the main ones are these.
+The design is not signed off. Every miss of the last sign-off run stands in `signoff/pending` with its figure and cause, and the main ones are these.
 
-- The last routed database (runs/second_full_pass.rst) has 430 routing violations over the lower banks 0 and 4, 36 shorts, 1 LVS short and 1 DRC marker. The closure runs (runs/closure.rst) put the mouth buffers in before global placement, close the bank bodies to routing on Metal2 to Metal4 and buffer the nets that turn round a lower bank's corner; they have been judged at global routing only.
-- Routed setup misses by 0.303 ns at 40 endpoints and hold by up to 0.231 ns at the fast corner; 1,125 pins break the 1 ns slew limit at the slow corner. Nothing is repaired on the routed database yet.
-- The clock tree of the second pass misses insertion (3.039 ns) and skew (0.951 ns) once extracted. The balanced tree of the closure runs meets skew on placement parasitics (0.242 ns) but still misses insertion by about 0.07 ns before extraction; the independent review of the tree plan (doc/design_review.rst, T1 to T12) lists what remains.
-- The mutant check catches 25 of 30 mutants over all modules against a bar of 26. Checkers of internal invariants caught 28 but reach inside the design, which the sign-off's design check refuses (doc/testbench.rst).
-- The channels are 150 um tall rather than the plan's 80 um, taken from the band below the banks (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
-- Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (T12).
+- The post-route database was saved after extraction, which drops the router's patches, so the sign-off's routing check found 19,193 minimum-area violations that the router had not left. The stage now saves first and was run again; its sign-off is not yet recorded. One VDD to VSS short on Metal5, its LVS short and ten DRC markers are not yet diagnosed.
+- Setup misses by 0.796 ns at 20 endpoints, the worst two behind one net whose routed slew (4.97 ns) the slew repair did not see; hold misses by 0.035 ns at one SRAM input at the slow corner; 112 pins break the slew limit.
+- Clock insertion misses by 0.187 ns (core_clk) and 0.119 ns (axil_clk) once extracted; skew meets its limit.
+- At 7.27 ns the base misses by 1.097 ns at 190 endpoints, more than an ECO limited to 3% of the instances is likely to recover. The ECO revision has not been built.
+- The mutant check catches 25 of 30 against 26 (doc/testbench.rst).
+- The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
+- Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
