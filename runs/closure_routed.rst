@@ -51,6 +51,9 @@ This was judged at global routing first, on the same tree database:
    Metal4          648930        168270           25.93%             0 /  0 /  0
    Metal5          720469        165166           22.92%             0 /  0 /  0
 
+.. image:: congestion_routed.png
+   :width: 600
+
 The detailed route fell from 43,040 violations in its first pass to 913 in the fourth and none in the eighth.
 Antenna repair found 373 nets over the ratio and inserted 504 diodes, then 11 more in a second round, and the routes after each ended with no violation; the last check found none.
 The filler step placed 399,028 cells.
@@ -150,6 +153,11 @@ This is also why the router misread a database after extraction (Routes after th
 The stage now saves before it extracts, and the ECO rounds do the same; the post-route stage was run again on that change.
 The VDD to VSS shorts on Metal5 at (61.48, 15.39) um and in the LVS at ``_122589_`` (463.20, 115.29) um, the ten DRC markers and the unbuffered ports are new in this run and are not yet diagnosed.
 The first ECO round was started on this database and stopped when the fault was found, after its repair had changed 561 instances (sizing and buffers at 7.27 ns).
+
+.. image:: clock_tree_routed.png
+   :width: 600
+
+The clock nets as the first detailed route left them (``make pictures``), with the trunk from the southwest pin.
 
 The own clock check (scripts/check_clock_tree.tcl) on this database with the sign-off's slow-corner SPEF:
 
