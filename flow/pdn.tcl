@@ -20,9 +20,15 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps run east-west over the whole core, macros included. They are a grid of
 # their own, because in the core grid pdngen reported the VDD rails unconnected and
-# stopped with PDN-0179.
+# stopped with PDN-0179. Being another grid, they do not see the Metal5 landings of the
+# core grid's via stacks from the rails up to TopMetal1, 0.62 um tall around each rail.
+# Each strap therefore lies midway between two rails (offset 5.67 um = 1.5 rows, pitch and
+# half pitch whole rows), 0.58 um clear of the landings on both sides. With an offset of
+# 5.0 um every VSS strap lay on the landings of a VDD rail: a VDD to VSS short on Metal5
+# wherever it crossed a VDD stripe of TopMetal1 (the routing check's short at
+# (61.48, 15.39) um and the LVS short, runs/closure_routed.rst).
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 30.24 -offset 5.0
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 30.24 -offset 5.67
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # SRAM GRID
