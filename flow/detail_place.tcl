@@ -5,6 +5,12 @@ load_stage stitch
 absorb_into_fences
 buffer_fence_mouths
 buffer_bank_corners
+
+# PORT BUFFERS
+# Every switching port meets a buffer and nothing else inside the block, so that its timing
+# at the edge does not follow the logic behind it (sign-off's electrical check, port_buffers,
+# failed 94 ports without them). buffer_ports leaves the clock ports to the tree.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # REPAIR AND LEGALIZE
