@@ -19,7 +19,12 @@ After every core reset ingest drops beats through the next TLAST, so each run st
 The AXI4-Lite master has one process for the write channels and one for the read channels.
 A run posts an access with its expected response and, for reads, its expected data, and the process presents it, waits for the response and checks it.
 Because the two processes are independent, a read and a write can be presented in the same cycle.
-A reset agent asserts a core or axil reset at a set number of core cycles after a write is accepted, a read is accepted or BVALID rises, and releases it after a set time.
+A reset agent asserts a core or axil reset at a set number of core cycles after a write is accepted, a read is accepted, BVALID rises, an ingest beat is taken or a visibility word is taken, and releases it after a set time.
+For the reset sweeps it gives pulses of exactly four core cycles, the minimum, in two forms.
+One falls 0.375 of a period after a rising edge.
+The other is driven by the clock process in the instant of a rising edge: the reset falls after the edge, so the synchronizers see it at that edge while the flops behind them still take it, and it rises before the edge four cycles later, so the synchronizers see the release there.
+This is what a pulse that leads both edges by less than the reset tree delay does, and it gives the earliest release that a pulse of minimum width can have after an access is accepted.
+The access that follows a sweep pulse is presented at the first axil drive point after the release.
 A traffic process issues random register and list accesses with known outcomes while fills run.
 READY on m_axis and on the B and R channels follows the same three patterns as ingest VALID, or stays low.
 
@@ -112,16 +117,16 @@ The review column names the rows of the review table (design_review.rst) that ea
      - TLAST on beats 99, 200 and 0, each followed at once by a good fill that must appear. Beat 255 without TLAST drops the following fill through its TLAST, with STATUS.DROPPING set and s_axis_tready high. DROPPED_FILLS counts each discarded fill.
      - R6, C3
    * - ``core_reset_ingest``
-     - Core reset right after beat 100 of fill 1 while fill 0 is correlated. Beat 101 stays valid across the reset, and a LIST_LENGTH write is presented in the first cycle after release. Registers take their reset values, ingest drops through the TLAST of the cut fill, and the next two fills are checked.
+     - Core reset right after beat 100 of fill 1 while fill 0 is correlated. Beat 101 stays valid across the reset, and a LIST_LENGTH write is presented in the first cycle after release. Registers take their reset values, ingest drops through the TLAST of the cut fill, and the next two fills are checked. Then a sweep of minimum-width core resets in both forms, 0 to 15 cycles after the TLAST of a fill loaded while the fill before it is correlated and 0 to 3 cycles after beat 100, 40 resets in all. After each one a CTRL read or a LIST_LENGTH write is presented in the first cycle after release, the registers hold their reset values, ingest drops the rest of the cut fill or one TLAST beat, and a complete fill with L = 48 is checked against the model with fill number 0. The list is read back at the end.
      - R6
    * - ``core_reset_correlate``
-     - L = 256. Core reset while a visibility is held by m_axis_tready low in the middle of a fill, and a CTRL read in the first cycle after release. TVALID is low during the reset, no word of the cut fills appears, and the next two fills match the model.
+     - L = 256. Core reset while a visibility is held by m_axis_tready low in the middle of a fill, and a CTRL read in the first cycle after release. TVALID is low during the reset, no word of the cut fills appears, and the next two fills match the model. Then the same sweep as in ``core_reset_ingest``, with each reset 0 to 7 cycles after word 1, 4, 7 or 10 of a fill with L = 48 and m_axis_tready toggling in every third reset, 16 resets in all.
      - R8, R10
    * - ``core_reset_axil``
      - Core reset 0 to 5 cycles after a list write is accepted, then cutting a register write, a CTRL write, a register read and a list read, each of which must get SLVERR with read data 0. A list read is presented during a reset and one at release. A write address is presented alone across a reset and its data after release. All 256 entries are read back and the registers hold their reset values.
      - R5, R9, C5
    * - ``axil_reset``
-     - Axil reset alone with a write in flight, with a write response held by BREADY low, with a read in flight and as a write is presented. None of these may be answered, and an access in the first cycle after release is served. Fills keep running and registers and list are kept. A list write refused while not IDLE is the last request before a further axil reset with the core IDLE, and it must not be carried out after the reset.
+     - Axil reset alone with a write in flight, with a write response held by BREADY low, with a read in flight and as a write is presented. None of these may be answered, and an access in the first cycle after release is served. Fills keep running and registers and list are kept. A list write refused while not IDLE is the last request before a further axil reset with the core IDLE, and it must not be carried out after the reset. Then a sweep of minimum-width axil resets in both forms, 0 to 11 core cycles after the acceptance of a LIST_LENGTH write, a LIST_LENGTH read, a list write and a list read, in IDLE (96 resets). A cut access is answered in full before the reset or not at all, and a cut write leaves the old or the new value. The access in the first cycle after release is a CTRL read, a LIST_LENGTH write of 300 (SLVERR), a list read or a list write, and it must be served exactly. Last, 24 list reads are cut by an edge-aligned pulse at the edge that accepts them, 0 to 23 cycles after the TLAST beat that starts a fill with RUN set, each followed by a CTRL read or a LIST_LENGTH write of 300, and all 24 fills are checked.
      - R5
    * - ``registers``
      - Reset values and access rules of every register, unused bits, ignored strobes, LIST_LENGTH above 256 (all 32 bits compared), read-only and unmapped or unaligned addresses. A list write while not IDLE gets SLVERR and leaves the entry unchanged. Address before data and data before address, a read and a write presented together (the write goes first), and RUN cleared during a fill (the fill finishes, IDLE rises, no further fill starts until RUN is set again).
@@ -146,7 +151,7 @@ The sign-off command builds the bench with Verilator and the kit's SRAM and cloc
 
    signoff run signoff/xeng.toml --only bench --out /tmp/xeng-signoff -j 4
 
-The build takes about 15 s at four jobs and under 300 MB, and all twelve runs together about 6 s.
+The build takes about 15 s at four jobs and under 300 MB, and all twelve runs together about 15 s.
 Each run leaves ``/tmp/xeng-signoff/bench/run.test=NAME.log`` and, beside it, a ``.cmd`` file with the command line that repeats it.
 Run that command from the repository root to repeat one run, for example with ``+test=framing +period_ns=7.58``.
 A log ends with the counts of checked fills, words and responses, then ``BENCH PASS`` or ``BENCH FAIL: N errors``.
@@ -167,16 +172,14 @@ The survivors below change nothing at the ports in zero-delay simulation, or onl
      - why no run can catch it
    * - CLK of one pairing-entry clock gate inverted (``xeng_gather``)
      - The half is written at the falling edge instead of the next rising edge, with the same data and enable. Its entry is read only after its written flag is set at the rising edge, and it cannot be written again before its pair has been taken and the entry reserved anew.
-   * - first stage of the axil clear synchronizer stuck at 0 (``u_axil_reset``)
-     - The core takes every request within two core cycles of its acceptance, before the clear can reach it, and finishes a list access within ten. With the reset held for the required four core cycles, the next access is accepted at least twelve core cycles after the cut one, when the handshake flops on both sides already agree.
    * - ``bank_write_enable`` in ``xeng_ingest`` without reset
-     - It can only complete the write that was in flight when the reset came, or a write from the power-up state. Every half is written in full by the next complete fill before it becomes full, so no read ever returns that word.
+     - It can only complete the write that was in flight when the reset came, one edge after the fall, or a write from the power-up state. That word lies in the half that ingest was filling. After a core reset both halves are free and ingest drops through the next TLAST, and a half becomes full only after a complete fill has written all 1,024 of its words, so no read ever returns that word.
    * - the accept check of one lane ignoring the second read of a same-bank pair on one queue (``xeng_resolver``)
      - The room for a cycle leaves out the read that the queue issues in that cycle, so one read more than the room still fits. The mutated check applies only when that lane comes first in the rotation, once in four cycles, and the queue then never holds more than Q reads. A pair can therefore be accepted where the accept rule would refuse it, which changes only the order and timing of the visibilities within a fill. ``same_bank`` reaches this case (lane 2 first with a same-bank pair on bank 4 and room for one read), and its words come out in another order with the same values.
    * - ``operand_valid`` of one lane without reset (control)
-     - Its input ``pair_valid`` is held low by the reset, and the synchronizer keeps the reset for at least two clock edges, so it is 0 before the reset ends.
+     - It keeps its value for one edge after the fall and then takes ``pair_valid``, which the same reset holds at 0. Its only load, ``product_valid``, stays in reset until the second edge after the release, at least four edges later, so it is released with ``operand_valid`` at 0.
    * - ``list_write_data`` in ``xeng_regs`` loaded every cycle (control)
-     - The request data that it copies cannot change between the list write's acceptance and the SRAM write, because the next access is accepted only after the response.
+     - The request data that it copies changes only when a write is accepted. Without a reset the next access is accepted after the response. With an axil reset of minimum width the next write is accepted ten core cycles after the cut one at the earliest, while a list write, accepted only in IDLE when fetch is stopped, reaches the SRAM data register four core cycles after its acceptance. A core reset clears the list access itself.
 
 We also wrote checkers of three internal invariants and bound them to the kit cells that the flattened design keeps (the clock-gate cells and the bank macros).
 A gated clock may rise only while ``core_clk`` is high, no bank write may be enabled during a core reset, and the reads written to a bank queue, less the reads seen at its SRAM, may never exceed Q.
@@ -190,6 +193,17 @@ The model and the RTL agree cycle by cycle for the first 90 cycles of a ``same_b
 An order taken from the RTL itself would only record the design, so no order check was added and the mutant remains a survivor.
 A run of the mutant check after this (default draw) gave 25 of 30 over all modules and 18 of 20 in control logic.
 
+The reset sweeps of ``core_reset_ingest``, ``core_reset_correlate`` and ``axil_reset`` came last.
+They catch the axil clear synchronizer with its first stage stuck at 0 (``u_axil_reset``), which we had listed as invisible.
+That argument took the release to be seen at the first axil edge after it, so that the next access is accepted twelve core cycles after the cut one, while the core finishes a list access within ten.
+With the edge-aligned pulse the synchronizers see the fall at the edge that accepts the access and the release four core cycles later, so the next access is accepted after ten.
+A list read that meets a fill start waits the full three cycles for fetch and is finished in the core in that same tenth cycle.
+Without the clear the core toggles its acknowledge at the edge that accepts the next request, the front end still compares with its old copy, and the new request is answered at once with the cut read's entry: a CTRL read returned 0xf7db instead of 1, and a LIST_LENGTH write of 300 got OKAY.
+With the clear both sides of the handshake are at 0 several cycles before that edge.
+The sweep meets the case on 14 of its 24 delays.
+The other reset mutants are reached by the sweeps but stay invisible, for the reasons in the table. With a probe in patched copies, ``bank_write_enable`` without reset completed the write in flight after 9 of the 41 core resets of ``core_reset_ingest``, and ``operand_valid`` of lane 1 was still 1 in the first cycle of 23 of the 58 core resets of the two core runs, and both runs passed.
+A run of the mutant check after this (default draw) gave 26 of 30 over all modules and 18 of 20 in control logic, which meets both bars.
+
 A constant changed from HALF_FILLING to HALF_TAKEN in ``xeng_ingest`` is drawn as well. Ingest compares the half states only with HALF_FREE and HALF_FULL, so the two codes behave alike. The check proves this mutant equivalent only when its proof finishes in time, and otherwise counts it as a survivor.
 
 What is not checked
@@ -200,6 +214,7 @@ What is not checked
 * The bench does not check that ``s_axis_tready`` is low exactly while both halves hold uncorrelated fills, only that ingest makes progress, keeps every beat and handles resets and framing as specified.
 * When a core reset cuts a list write after it was accepted, the bench accepts the old or the new entry, because the interface note fixes only the SLVERR response. Every other entry must be unchanged.
 * When an axil reset alone comes after the core has taken an access, the bench cannot see whether the access ran. The run only writes values that the registers already hold and checks that no response appears.
+* An axil clear that lands just after the core takes a list write clears ``list_write`` in ``xeng_regs`` before the SRAM access, so the write is carried out as a read and the entry keeps its old value, while the interface note says that an access the core had already taken completes. This was found by reading the RTL while the reset sweeps were written. The bench accepts the old or the new value for a cut write, so no run fails on it, and it stays open.
 * The race between the two asynchronous clears of the handshake (C2) cannot appear in zero-delay simulation. The structural check of the clears covers it.
 * ``same_bank`` brings a queue to its room limit only for a few cycles after each fill start, because the lanes drift apart once the first baselines complete.
 * Scan ports are held at 0 and the shift mode is not simulated here.

@@ -77,14 +77,47 @@ module xeng_tb;
   real drive_delay = 1.895;
   real reset_delay = 2.8425;
 
+  // EDGE-ALIGNED RESET PULSES
+  // The clock process drives these itself, so that their order against the edge is fixed. The reset
+  // falls in the instant of a rising edge, after it, so the synchronizers see the fall at that edge
+  // while the flops behind them still take it, as when the fall leads the edge by less than the reset
+  // tree delay. It rises exactly edge_pulse_hold cycles later, before that edge, which is the
+  // earliest release of a pulse of minimum width that the synchronizers can see.
+  bit edge_pulse_armed = 1'b0;
+  bit edge_pulse_core  = 1'b0;  // core_rst_n, else axil_rst_n
+  int edge_pulse_skip  = 0;     // rising edges to let pass before the fall
+  int edge_pulse_hold  = 4;     // core cycles
+  int edge_pulse_left  = 0;     // rising edges until the release
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     drive_delay = period_ns / 4.0;
     reset_delay = period_ns * 0.375;
     forever begin
       #(period_ns / 2.0);
+      if (edge_pulse_left > 0) begin
+        edge_pulse_left--;
+        if (edge_pulse_left == 0) begin
+          if (edge_pulse_core)
+            core_rst_n = 1'b1;
+          else
+            axil_rst_n = 1'b1;
+        end
+      end
       core_clk = 1'b1;
       axil_clk = !axil_clk;
+      if (edge_pulse_armed) begin
+        if (edge_pulse_skip > 0) begin
+          edge_pulse_skip--;
+        end else begin
+          edge_pulse_armed = 1'b0;
+          edge_pulse_left = edge_pulse_hold;
+          if (edge_pulse_core)
+            core_reset_assert();
+          else
+            axil_rst_n = 1'b0;
+        end
+      end
       #(period_ns / 2.0);
       core_clk = 1'b0;
     end
@@ -863,6 +896,8 @@ module xeng_tb;
   localparam int AFTER_WRITE  = 1;
   localparam int AFTER_READ   = 2;
   localparam int AFTER_BVALID = 3;
+  localparam int AT_BEAT      = 4;  // ingest beat number reset_mark of the run is taken
+  localparam int AT_WORD      = 5;  // visibility word number reset_mark of the run is taken
 
   int reset_requests = 0;
   int resets_served  = 0;
@@ -871,13 +906,25 @@ module xeng_tb;
   int reset_offset   = 0;   // core cycles after the edge of the event
   int reset_hold     = 12;  // core cycles, negative to leave the reset asserted
   int reset_mark     = 0;
+  int reset_style    = 0;
 
-  task automatic arm_reset(input int domain, input int trigger, input int offset, input int hold);
+  // PULSE_RELEASE_AT_DRIVE releases at the next axil drive point after the hold. PULSE_EXACT falls
+  // 0.375 of a period after an edge and lasts exactly the hold. PULSE_AT_EDGE is edge-aligned.
+  localparam int PULSE_RELEASE_AT_DRIVE = 0;
+  localparam int PULSE_EXACT            = 1;
+  localparam int PULSE_AT_EDGE          = 2;
+
+  task automatic arm_reset(input int domain, input int trigger, input int offset, input int hold,
+                           input int style = PULSE_RELEASE_AT_DRIVE, input int mark = 0);
     reset_domain = domain;
     reset_trigger = trigger;
     reset_offset = offset;
     reset_hold = hold;
-    reset_mark = trigger == AFTER_READ ? read_accepts : write_accepts;
+    reset_style = style;
+    if (trigger == AT_BEAT || trigger == AT_WORD)
+      reset_mark = mark;
+    else
+      reset_mark = trigger == AFTER_READ ? read_accepts : write_accepts;
     reset_requests++;
   endtask
 
@@ -885,16 +932,50 @@ module xeng_tb;
     wait (resets_served == reset_requests);
   endtask
 
+  // Returns at a point where an access posted now is presented at the first axil drive point after
+  // the armed reset ends.
+  task automatic wait_release_point();
+    if (reset_style == PULSE_AT_EDGE) begin
+      wait (edge_pulse_left > 0);
+      do
+        at_axil_drive();
+      while (edge_pulse_left > 2);
+    end else begin
+      wait_reset_done();
+    end
+  endtask
+
+  // Event counters are sampled half a cycle before the edge that makes the transfer, so an
+  // edge-aligned pulse armed here falls at that edge when the offset is 0.
   always begin
     wait (reset_requests != resets_served);
+    if (reset_trigger == AFTER_WRITE)
+      wait (write_accepts != reset_mark);
+    else if (reset_trigger == AFTER_READ)
+      wait (read_accepts != reset_mark);
+    else if (reset_trigger == AT_BEAT)
+      wait (beats_accepted >= reset_mark);
+    else if (reset_trigger == AT_WORD)
+      wait (words_checked >= reset_mark);
+    if (reset_style == PULSE_AT_EDGE) begin
+      edge_pulse_core = reset_domain == CORE_RESET;
+      edge_pulse_skip = reset_offset;
+      edge_pulse_hold = reset_hold;
+      edge_pulse_armed = 1'b1;
+      wait (!edge_pulse_armed);
+      wait (edge_pulse_left == 0);
+      resets_served++;
+    end else begin
+      agent_reset();
+    end
+  end
+
+  // A pulse that falls and rises between edges
+  task automatic agent_reset();
     if (reset_trigger == AT_AXIL_EDGE) begin
       @(posedge axil_clk);
     end else begin
-      if (reset_trigger == AFTER_WRITE)
-        wait (write_accepts != reset_mark);
-      else if (reset_trigger == AFTER_READ)
-        wait (read_accepts != reset_mark);
-      else
+      if (reset_trigger == AFTER_BVALID)
         wait (s_axil_bvalid === 1'b1);
       @(posedge core_clk);
     end
@@ -904,7 +985,13 @@ module xeng_tb;
       core_reset_assert();
     else
       axil_reset_assert();
-    if (reset_hold >= 0) begin
+    if (reset_style == PULSE_EXACT) begin
+      #(reset_hold * period_ns);
+      if (reset_domain == CORE_RESET)
+        core_rst_n = 1'b1;
+      else
+        axil_rst_n = 1'b1;
+    end else if (reset_hold >= 0) begin
       wait_core_cycles(reset_hold);
       if (reset_domain == CORE_RESET)
         core_reset_release();
@@ -912,7 +999,7 @@ module xeng_tb;
         axil_reset_release();
     end
     resets_served++;
-  end
+  endtask
 
   // After a core reset ingest drops beats through the next TLAST, so a single TLAST beat resynchronizes it.
   task automatic resync_ingest();
@@ -1480,6 +1567,245 @@ module xeng_tb;
     check_register(STATUS, IDLE);
   endtask
 
+  // RUN: AXIL RESET SWEEP
+  localparam int CUT_REGISTER_WRITE = 0;
+  localparam int CUT_REGISTER_READ  = 1;
+  localparam int CUT_LIST_WRITE     = 2;
+  localparam int CUT_LIST_READ      = 3;
+
+  localparam int NEXT_READ_CTRL   = 0;
+  localparam int NEXT_BAD_LENGTH  = 1;
+  localparam int NEXT_READ_LIST   = 2;
+  localparam int NEXT_WRITE_LIST  = 3;
+
+  localparam int SWEEP_LENGTH = 48;
+
+  logic [31:0] sweep_length = 32'(SWEEP_LENGTH);  // LIST_LENGTH as the bench knows it
+  bit          sweep_running = 1'b0;              // RUN is set
+
+  // Cuts one access with an axil reset of exactly four core cycles and presents the next access at
+  // the first axil drive point after the release. Whether the core took the cut access is not seen
+  // at the ports, so a cut write may leave the old or the new value, but the cut access must not be
+  // answered after the reset and the next access must be served exactly.
+  task automatic cut_by_axil_reset(input int kind, input int style, input int offset, input int index,
+                                   input int next);
+    int          b_mark;
+    int          r_mark;
+    bit          answered;
+    int          other;
+    logic [15:0] entry;
+    logic [31:0] length;
+
+    b_mark = b_count;
+    r_mark = r_count;
+    entry = ~list_shadow[index];
+    length = sweep_length == 32'(SWEEP_LENGTH) ? 32'(SWEEP_LENGTH - 1) : 32'(SWEEP_LENGTH);
+    other = (index + 1) % SWEEP_LENGTH;
+
+    // cut access
+    if (kind == CUT_REGISTER_WRITE || kind == CUT_LIST_WRITE) begin
+      arm_reset(AXIL_RESET, AFTER_WRITE, offset, 4, style);
+      if (kind == CUT_REGISTER_WRITE)
+        start_write(LIST_LENGTH, length, CHECK_NONE);
+      else
+        start_write(LIST_BASE + 12'(4 * index), {16'h0, entry}, CHECK_NONE);
+      end_write();
+      answered = b_count != b_mark;
+      if (answered && last_bresp !== OKAY)
+        fail($sformatf("write cut %0d cycles after acceptance answered %s", offset, response_text(last_bresp)));
+    end else begin
+      arm_reset(AXIL_RESET, AFTER_READ, offset, 4, style);
+      if (kind == CUT_REGISTER_READ)
+        start_read(LIST_LENGTH, CHECK_NONE);
+      else
+        start_read(LIST_BASE + 12'(4 * index), CHECK_NONE);
+      end_read();
+      answered = r_count != r_mark;
+      if (answered && kind == CUT_REGISTER_READ && (last_rresp !== OKAY || last_rdata !== sweep_length))
+        fail($sformatf("LIST_LENGTH read cut %0d cycles after acceptance: %s %h", offset,
+                       response_text(last_rresp), last_rdata));
+      if (answered && kind == CUT_LIST_READ && (last_rresp !== OKAY || last_rdata !== {16'h0, list_shadow[index]}))
+        fail($sformatf("LIST[%0d] read cut %0d cycles after acceptance: %s %h, expected %h", index, offset,
+                       response_text(last_rresp), last_rdata, list_shadow[index]));
+    end
+
+    // the next access, in the first cycle after the release
+    wait_release_point();
+    case (next)
+      NEXT_READ_CTRL: begin
+        start_read(CTRL, CHECK_DATA, 32'(sweep_running));
+        end_read();
+      end
+      NEXT_BAD_LENGTH: begin
+        start_write(LIST_LENGTH, 32'd300, CHECK_RESPONSE, SLVERR);
+        end_write();
+      end
+      NEXT_READ_LIST: begin
+        start_read(LIST_BASE + 12'(4 * other), CHECK_DATA, {16'h0, list_shadow[other]});
+        end_read();
+      end
+      default: begin
+        write_list(other, list_shadow[other] ^ 16'h0421, sweep_running ? SLVERR : OKAY);
+      end
+    endcase
+    wait_reset_done();
+
+    // what the cut access left
+    if (kind == CUT_REGISTER_WRITE) begin
+      start_read(LIST_LENGTH, CHECK_DATA, answered ? length : sweep_length);
+      read_other_data = length;
+      end_read();
+      sweep_length = read_data;
+    end else if (kind == CUT_LIST_WRITE) begin
+      list_other[index] = entry;
+      if (answered)
+        list_shadow[index] = entry;
+      check_list(index);
+      list_shadow[index] = read_data[15:0];
+      list_other[index] = read_data[15:0];
+    end
+  endtask
+
+  // The sweep covers every offset at which the axil synchronizers can see the fall, with the
+  // release seen by them exactly two axil edges later, both edge-aligned and between edges.
+  task automatic run_axil_reset_sweep();
+    int count;
+    int fill;
+    resync_ingest();
+    load_list(0, SWEEP_LENGTH);
+    write_register(LIST_LENGTH, SWEEP_LENGTH);
+
+    // every access kind, idle
+    count = 0;
+    for (int kind = CUT_REGISTER_WRITE; kind <= CUT_LIST_READ; kind++) begin
+      for (int style = PULSE_EXACT; style <= PULSE_AT_EDGE; style++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          cut_by_axil_reset(kind, style, offset, (5 * count) % SWEEP_LENGTH, count % 4);
+          count++;
+        end
+      end
+    end
+    check_register(STATUS, IDLE);
+    write_register(LIST_LENGTH, SWEEP_LENGTH);
+    sweep_length = 32'(SWEEP_LENGTH);
+
+    // List reads cut at the edge that accepts them while a fill starts. A list read waits for up to
+    // three cycles that fetch leaves free, and fetch reads the list in every cycle for about 17
+    // cycles from a fill start, so the delay between the TLAST beat, which starts the fill, and the
+    // list read moves the cut read across that wait.
+    write_register(CTRL, 1);
+    sweep_running = 1'b1;
+    for (int delay = 0; delay < 24; delay++) begin
+      fill = delay % case_fills[0];
+      expect_fill(0, fill, SWEEP_LENGTH);
+      push_beats(0, fill, 0, 255);
+      wait_ingest_idle();
+      push_beats(0, fill, 255, 1);
+      wait_core_cycles(delay);
+      cut_by_axil_reset(CUT_LIST_READ, PULSE_AT_EDGE, 0, (3 * delay + 1) % SWEEP_LENGTH, (delay % 2) * NEXT_BAD_LENGTH);
+      wait_fills_done();
+    end
+    write_register(CTRL, 0);
+    sweep_running = 1'b0;
+    wait_idle();
+    check_counters();
+    for (int i = 0; i < SWEEP_LENGTH; i++)
+      check_list(i);
+  endtask
+
+  // RUN: CORE RESET SWEEP
+  // Cuts the core with a reset of exactly four cycles at an offset from an ingest beat of the second
+  // of two fills, or from a visibility word of one fill (beat < 0), then presents an access in the
+  // first cycle after the release and checks the reset state, the resynchronization of ingest and a
+  // complete fill against the model.
+  task automatic cut_by_core_reset(input int beat, input int style, input int offset, input int round);
+    int          base;
+    int          first;
+    bit          length_written;
+    logic [31:0] length;
+
+    first = round % case_fills[0];
+    write_register(LIST_LENGTH, SWEEP_LENGTH);
+    write_register(CTRL, 1);
+    output_ready_mode = round % 3 == 2 ? READY_TOGGLE : READY_ALWAYS;
+    base = beats_accepted;
+    expect_fill(0, first, SWEEP_LENGTH);
+    push_fill(0, first);
+    if (beat < 0) begin
+      arm_reset(CORE_RESET, AT_WORD, offset, 4, style, words_checked + 1 + 3 * (round % 4));
+    end else begin
+      push_fill(0, (first + 1) % case_fills[0]);
+      arm_reset(CORE_RESET, AT_BEAT, offset, 4, style, base + 256 + beat + 1);
+    end
+
+    // the first access after the release
+    wait_release_point();
+    length_written = round % 2 == 1;
+    if (length_written)
+      write_register(LIST_LENGTH, SWEEP_LENGTH);
+    else
+      check_register(CTRL, 0);
+    wait_reset_done();
+    output_ready_mode = READY_ALWAYS;
+
+    // reset state
+    length = length_written ? 32'(SWEEP_LENGTH) : 0;
+    check_register(CTRL, 0);
+    check_register(LIST_LENGTH, length);
+    check_register(FILL_COUNT, 0);
+    wait_ingest_idle();
+    if (beat < 0 || beat == 255) begin
+      check_register(STATUS, IDLE | DROPPING);
+      check_register(DROPPED_FILLS, 0);
+      resync_ingest();
+    end else begin
+      // the rest of the cut fill is dropped through its TLAST
+      dropped_expected++;
+      wait_register(DROPPED_FILLS, 32'hFFFF_FFFF, dropped_expected);
+      check_register(STATUS, IDLE);
+    end
+
+    // a complete fill
+    write_register(LIST_LENGTH, SWEEP_LENGTH);
+    write_register(CTRL, 1);
+    expect_fill(0, (first + 2) % case_fills[0], SWEEP_LENGTH);
+    push_fill(0, (first + 2) % case_fills[0]);
+    wait_fills_done();
+    check_counters();
+  endtask
+
+  // The ingest part cuts fills as they are loaded, the other part the output of a fill.
+  task automatic run_core_reset_sweep(input bit ingest_part);
+    int round;
+    write_register(CTRL, 0);
+    wait_idle();
+    resync_ingest();
+    load_list(0, SWEEP_LENGTH);
+    round = 0;
+    for (int style = PULSE_EXACT; style <= PULSE_AT_EDGE; style++) begin
+      if (ingest_part) begin
+        // from the TLAST of a fill loaded while the fill before it is correlated
+        for (int offset = 0; offset < 16; offset++) begin
+          cut_by_core_reset(255, style, offset, round);
+          round++;
+        end
+        // from beat 100, with beat 101 held across the reset
+        for (int offset = 0; offset < 4; offset++) begin
+          cut_by_core_reset(100, style, offset, round);
+          round++;
+        end
+      end else begin
+        // from a visibility word in the middle of a fill
+        for (int offset = 0; offset < 8; offset++) begin
+          cut_by_core_reset(-1, style, offset, round);
+          round++;
+        end
+      end
+    end
+    for (int i = 0; i < SWEEP_LENGTH; i++)
+      check_list(i);
+  endtask
+
   // RUN: REGISTERS
   task automatic run_registers();
     localparam int LENGTH = 64;
@@ -1712,15 +2038,30 @@ module xeng_tb;
     run_done = 1'b1;
   end
 
+  // The reset runs go on with their sweeps, each from a process of its own.
+  bit sweep_start = 1'b0;
+
   initial begin
     wait (run_number == 5);
     run_core_reset_ingest();
+    sweep_start = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 5 && sweep_start);
+    run_core_reset_sweep(1'b1);
     run_done = 1'b1;
   end
 
   initial begin
     wait (run_number == 6);
     run_core_reset_correlate();
+    sweep_start = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 6 && sweep_start);
+    run_core_reset_sweep(1'b0);
     run_done = 1'b1;
   end
 
@@ -1733,6 +2074,12 @@ module xeng_tb;
   initial begin
     wait (run_number == 8);
     run_axil_reset();
+    sweep_start = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 8 && sweep_start);
+    run_axil_reset_sweep();
     run_done = 1'b1;
   end
 
@@ -1753,6 +2100,7 @@ module xeng_tb;
     run_same_bank();
     run_done = 1'b1;
   end
+
 
   initial begin
     string test_name;

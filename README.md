@@ -27,7 +27,7 @@ The routed figures come from the whole sign-off run on the post-route database t
 | slew, capacitance | 1 ns, Liberty limits | 112 pins over 1 ns at the slow corner, 3 over capacitance | not built | runs/closure_routed.rst |
 | routing, DRC, LVS | clean | first route clean (0 violations, 0 antennas); the post-route database lost the router's patches to extraction: 19,212 routing violations, 10 DRC markers, 1 VDD to VSS short | not built | runs/closure_routed.rst |
 | line and branch coverage | 90% | 100% of lines, 99.3% of branches | same RTL | sign-off coverage check |
-| mutants | 26 of 30 | 25 of 30 | same RTL | doc/testbench.rst |
+| mutants | 26 of 30 | 26 of 30 (18 of 20 in control logic) | same RTL | `make signoff-function`, doc/testbench.rst |
 | power on the workload | | 107.7 mW (typical corner, estimate) | not built | sign-off power check |
 | static IR drop | 3% per rail | 0.096% (1.155 mV) | not built | sign-off ir check |
 
@@ -80,6 +80,6 @@ The design is not signed off. Every miss of the last sign-off run stands in `sig
 - Setup misses by 0.796 ns at 20 endpoints, the worst two behind one net whose routed slew (4.97 ns) the slew repair did not see; hold misses by 0.035 ns at one SRAM input at the slow corner; 112 pins break the slew limit.
 - Clock insertion misses by 0.187 ns (core_clk) and 0.119 ns (axil_clk) once extracted; skew meets its limit.
 - At 7.27 ns the base misses by 1.097 ns at 190 endpoints, more than an ECO limited to 3% of the instances is likely to recover. The ECO revision has not been built.
-- The mutant check catches 25 of 30 against 26 (doc/testbench.rst).
+- An axil clear that lands just after the core takes a list write turns the write into a read in `xeng_regs`, while the interface note says that an access the core had taken completes (doc/testbench.rst, What is not checked).
 - The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
 - Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
