@@ -44,6 +44,12 @@ step_done "report before"
 set states_before [start_edits]
 step_done "remove fillers"
 
+# SLEW AND CAPACITANCE
+# Nets that break a limit on the extracted parasitics get a strong buffer at their driver
+# before any repair estimates a net again (flow/routed.tcl).
+buffer_extracted_violators ${stage_name}_slew_
+step_done "slew and capacitance"
+
 # SETUP
 # Sizing and pin swaps first, on every violating endpoint. Rebuffering and cloning build their
 # trees from global routes that a routed database has only as they follow its wires

@@ -146,6 +146,7 @@ step_done "hold"
 # extracted parasitics on every other net. On a routed database repair_timing reads global
 # routes instead, which this database has only as they follow the detailed wires, and
 # repair_design stopped on one of them with RSZ-0074.
+buffer_extracted_violators post_route_slew_
 est::set_parasitics_src placement
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
 step_done "slew and capacitance"
@@ -162,10 +163,39 @@ step_done "legalization"
 unroute_edits $states_before
 route_edits
 
-# AFTER REPAIR
-# The database is saved before the extraction, which drops the router's patches from the
-# wires (19,000 minimum-area violations in sign-off's routing check when it came first).
+# SECOND PASS
+# The rerouted nets are judged on their own extraction, in a session of its own from the
+# saved database: the nets that break the slew or capacitance limit get a strong buffer at
+# their driver, read before any repair estimates a net again, and hold is repaired at every
+# corner. What this changes is routed again.
+# The database is saved before any extraction in this session, which drops the router's
+# patches from the wires (19,000 minimum-area violations in sign-off's routing check when it
+# came first).
 save_stage post_route
+extract_spef post_route_first $stage_dir/post_route.odb
+read_parasitics post_route_first
+step_done "extract, first pass"
+report_figures post_route_first {hold electrical}
+set states_before [start_edits]
+buffer_extracted_violators post_route_second_
+repair_timing -hold -hold_margin $hold_margin -verbose
+set second_edits 0
+dict for {name state} [instance_states] {
+    if {![dict exists $states_before $name] || [dict get $states_before $name] ne $state} {
+        incr second_edits
+    }
+}
+if {$second_edits > 0} {
+    legalize_edits $states_before
+    unroute_edits $states_before
+    route_edits
+    save_stage post_route
+} else {
+    puts "post_route: the second pass changed nothing"
+}
+step_done "second pass"
+
+# AFTER REPAIR
 extract_spef post_route
 read_parasitics post_route
 step_done "extract"

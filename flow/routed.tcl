@@ -341,6 +341,76 @@ proc repair_antenna_rounds {end_iteration} {
     step_done "antennas"
 }
 
+# EXTRACTED SLEW AND CAPACITANCE
+# repair_design judges every net from its placement estimate, and a routed net can be far
+# longer: the first post-route repair passed a net whose routed slew was 4.97 ns
+# (runs/closure_routed.rst). Every signal net that breaks the slew or capacitance limit at
+# any corner on the parasitics now read, at its driver or at a load, gets a strong buffer at
+# its driver's pin, which takes every load. The report files of each corner stay in the
+# report folder. A net that such a buffer already drives is left alone. Returns the number
+# of nets buffered.
+proc buffer_extracted_violators {prefix {cell sg13g2_buf_16}} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach corner {slow typ fast} {
+        foreach kind {slew capacitance} {
+            set file $::report_dir/${prefix}${kind}_$corner.rpt
+            report_check_types -max_$kind -violators -corner $corner > $file
+            set channel [open $file]
+            set lines [split [read $channel] "\n"]
+            close $channel
+            foreach line $lines {
+                if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+                    continue
+                }
+                set slash [string last / $pin]
+                if {$slash < 0} {
+                    continue
+                }
+                set inst_name [string range $pin 0 [expr {$slash - 1}]]
+                # The report prints the database's escaped brackets bare.
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst [string map {\[ \\[ \] \\]} $inst_name]]
+                }
+                if {$inst eq "NULL"} {
+                    error "$pin in $file names no instance"
+                }
+                set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    dict set nets [[$iterm getNet] getName] 1
+                }
+            }
+        }
+    }
+    set buffered 0
+    foreach net_name [dict keys $nets] {
+        set net [$block findNet $net_name]
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || ![llength $loads] || [[[$driver getInst] getMaster] getName] eq $cell} {
+            continue
+        }
+        set box [$driver getBBox]
+        set name ${prefix}[incr ::buffered_violators]
+        buffer_loads $cell $name ${name}_net $net $loads \
+            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr buffered
+    }
+    puts "$::stage_name: [dict size $nets] nets break the slew or capacitance limit, $buffered buffered at their drivers"
+    return $buffered
+}
+
 # Filler cells only: the kit's decap cells break rule M1.b.
 proc fill_rows {} {
     filler_placement {sg13g2_fill_1 sg13g2_fill_2}
