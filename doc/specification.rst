@@ -296,5 +296,8 @@ The extraction uses the kit's nominal rules, with every capacitance 12% higher a
      - 10% of the limit
      - the estimate follows Steiner trees, which routed nets exceed
 
+The slew repair works from placement estimates, which a routed net can exceed by far, so every net that breaks the slew or capacitance limit on the extraction itself is also given a strong buffer (sg13g2_buf_16) at its driver.
+The post-route stage then extracts its reroute in a second pass and repeats that buffering and the hold repair on it, because rerouted nets are known only once extracted.
+
 The base keeps no setup margin beyond these for the ECO.
 At 7.27 ns the repaired base misses by 1.097 ns at 190 endpoints (runs/closure_routed.rst), which a repair limited to 3% of the instances cannot be expected to recover, so the headroom has to come from the base's placement and tree.
