@@ -43,13 +43,14 @@ The block's insertion delay, measured from each clock pin on the extracted slow-
      - base, slow corner
      - ECO revision
    * - ``core_clk``, 9,729 sinks with 17 SRAM clock pins
-     - 2.312 to 2.887 ns, skew 0.575 ns
+     - 2.308 to 2.981 ns, skew 0.673 ns
      - not yet built
    * - ``axil_clk``, 74 sinks
-     - 2.795 to 2.819 ns, skew 0.024 ns
+     - 2.796 to 2.826 ns, skew 0.030 ns
      - not yet built
 
-The base figures come from the post-route database of commit 33a37bd (runs/closure_routed.rst), whose routing is not yet clean, and the sign-off run of the same database gives mean arrivals of 2.410 ns (``core_clk``) and 2.675 ns (``axil_clk``).
+The base figures come from the routed database of the third full pass before its post-route repair (runs/closure_third_pass.rst), and the sign-off run of the same database gives mean arrivals of 2.385 ns (``core_clk``) and 2.680 ns (``axil_clk``).
+The post-route repair delays some gated pairing-buffer leaves for hold, so the repaired base will be later at those sinks.
 The ECO may resize clock buffers but keeps the tree's topology, so its insertion is expected close to the base's.
 
 The specification's limits are 2.7 ns of insertion and 0.6 ns of skew.
@@ -107,7 +108,7 @@ Both revisions keep the same fractions of their own period, so only the nanoseco
 
 Every port is timed with an ``sg13g2_buf_4`` driver and a 10 fF load, and hold with no delay outside.
 ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` are not registered inside the block, so their paths end at the output stages behind the pins.
-Every other input goes to a register next to its pin, and every output leaves from a register.
+Every other input goes through one buffer next to its pin to a register, and every output leaves a register through one buffer.
 
 Power
 -----
@@ -123,11 +124,11 @@ Power
      - base
      - run
    * - power on the workload bench, typical corner
-     - 107.7 mW (clock 33.1 mW, SRAMs 10.5 mW); an estimate from zero-delay activity
-     - sign-off power check, runs/closure_routed.rst
+     - 107.4 mW (clock 33.1 mW, SRAMs 10.5 mW); an estimate from zero-delay activity, before the post-route repair
+     - sign-off power check, runs/closure_third_pass.rst
    * - static IR drop inside the block
-     - 0.096% (1.155 mV) of the 3% per rail
-     - sign-off ir check, runs/closure_routed.rst
+     - 0.108% (1.299 mV) of the 3% per rail
+     - sign-off ir check, runs/closure_third_pass.rst
 
 The block's share is measured from its own TopMetal1 pins.
 The chip's own grid drop adds to it, so the chip grid must keep its part within what remains of the 3% per rail.
@@ -192,13 +193,13 @@ The base is not signed off and the ECO revision has not been built. signoff/pend
 
    * - item
      - figure
-   * - setup, base
-     - -0.796 ns at 20 endpoints, all of them registers or clock-gate enables inside the block
-   * - hold, base
-     - -0.035 ns at one SRAM input, slow corner
-   * - clock insertion
-     - 2.887 ns ``core_clk``, 2.819 ns ``axil_clk``, against 2.7 ns
-   * - routing, DRC, LVS
-     - the last recorded database lost the router's patches to extraction; one VDD to VSS short not yet diagnosed
+   * - post-route repair, base
+     - not finished: its reroute stalled at 45 violations beside bank 4
+   * - setup, base, before that repair
+     - -0.673 ns at 57 endpoints, all of them inside the block
+   * - hold, base, before that repair
+     - -0.080 ns at the fast corner, 67 endpoints inside the block
+   * - clock insertion and skew
+     - 2.981 ns ``core_clk``, 2.826 ns ``axil_clk``, against 2.7 ns; ``core_clk`` skew 0.673 ns against 0.6 ns
    * - ECO revision at 137.5 MHz
-     - the base misses 7.27 ns by 1.097 ns at 190 endpoints (estimate)
+     - the base misses 7.27 ns by 0.984 ns at 606 endpoints at global route (estimate)

@@ -358,6 +358,36 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 19,212 in the routing check (patches dropped by extraction), 10 DRC, 1 LVS short
      - 1,539,097
      - closure_routed.rst
+   * - third full pass (fe21d6c): global route after repair
+     - global route
+     - -0.683
+     - -0.984, -158.255, 606
+     - -31.567
+     - -0.043 (fast)
+     - 0
+     - 0 after 8 passes, antennas 0
+     -
+     - closure_third_pass.rst
+   * - third full pass: routed, before post-route repair, whole sign-off
+     - detailed route, antennas, fill; GDS
+     - -0.673
+     -
+     - -8.657
+     - -0.080 (fast), -0.046 (typical), -0.003 (slow)
+     - 0
+     - 0 routing, 0 DRC, LVS clean
+     - 1,525,602
+     - closure_third_pass.rst
+   * - third full pass: post-route repair (stopped)
+     - reroute of the repair, 16th pass
+     -
+     -
+     -
+     -
+     - 0
+     - 45 after 16 passes, one tile beside bank 4
+     -
+     - closure_third_pass.rst
    * - flow checks on bad inputs
      - each stops where intended
      -
@@ -366,5 +396,5 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      -
      -
      -
-     - flow_checks.rst
      -
+     - flow_checks.rst

@@ -14,22 +14,23 @@ The design is not signed off, and the ECO revision has not been built yet.
 
 ## Targets and results
 
-The routed figures come from the whole sign-off run on the post-route database that commit 33a37bd builds (runs/closure_routed.rst), with the RTL of c31a817. Figures marked estimate rest on the flow's own extraction or on placement parasitics.
+The routed figures come from the whole sign-off run of the third full pass (runs/closure_third_pass.rst) on its routed database before the post-route repair, built by the flow of commit fe21d6c with the RTL of c31a817; that pass's post-route repair was stopped before it ended. Figures marked estimate rest on the flow's own extraction or on placement parasitics.
 
 | target | specification | base, 132 MHz | ECO, 137.5 MHz | run |
 |---|---|---|---|---|
-| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS -0.796 ns, 20 of 20,249 endpoints; hold -0.035 ns slow (1 endpoint), met at fast and typical | not built; the base at 7.27 ns: -1.097 ns, TNS -27.7 ns, 190 endpoints (own extraction, estimate) | runs/closure_routed.rst |
+| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS -0.673 ns, 57 of 20,249 endpoints; hold -0.080 ns fast (67 endpoints), -0.046 ns typical, -0.003 ns slow; before the post-route repair | not built; the base at 7.27 ns at global route: -0.984 ns, TNS -158.3 ns, 606 endpoints (estimate) | runs/closure_third_pass.rst |
 | fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | same RTL | doc/testbench.rst |
-| standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 97,277 placed with buffers, ties, tree and diodes | | runs/synthesis_n12.rst, sign-off |
-| die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2; utilization 61.2% after routing | frozen | flow/floorplan.tcl |
-| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.312 to 2.887 ns, axil_clk 2.795 to 2.819 ns (own check, sign-off SPEF) | not built | runs/closure_routed.rst |
-| clock skew | at most 0.6 ns | 0.575 ns core_clk, 0.024 ns axil_clk (own check); 0.547 ns (sign-off) | not built | runs/closure_routed.rst |
-| slew, capacitance | 1 ns, Liberty limits | 112 pins over 1 ns at the slow corner, 3 over capacitance | not built | runs/closure_routed.rst |
-| routing, DRC, LVS | clean | first route clean (0 violations, 0 antennas); the post-route database lost the router's patches to extraction: 19,212 routing violations, 10 DRC markers, 1 VDD to VSS short | not built | runs/closure_routed.rst |
+| standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 96,587 placed with buffers, ties, tree and diodes | | runs/synthesis_n12.rst, sign-off |
+| die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2; utilization 60.8% after routing | frozen | flow/floorplan.tcl |
+| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.308 to 2.981 ns, axil_clk 2.796 to 2.826 ns (own check, sign-off SPEF) | not built | runs/closure_third_pass.rst |
+| clock skew | at most 0.6 ns | 0.673 ns core_clk, 0.030 ns axil_clk (own check); 0.641 ns (sign-off) | not built | runs/closure_third_pass.rst |
+| slew, capacitance | 1 ns, Liberty limits | 922 pins over 1 ns at the slow corner, 8 over capacitance, before the post-route repair | not built | runs/closure_third_pass.rst |
+| routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean, 0 antennas; every port buffered | not built | runs/closure_third_pass.rst |
+| scan shift | all eight chains | pass (9,786 scan flops) | not built | runs/closure_third_pass.rst |
 | line and branch coverage | 90% | 100% of lines, 99.3% of branches | same RTL | sign-off coverage check |
-| mutants | 26 of 30 | 26 of 30 (18 of 20 in control logic) | same RTL | `make signoff-function`, doc/testbench.rst |
-| power on the workload | | 107.7 mW (typical corner, estimate) | not built | sign-off power check |
-| static IR drop | 3% per rail | 0.096% (1.155 mV) | not built | sign-off ir check |
+| mutants | 26 of 30 | 26 of 30 (18 of 20 in control logic) | same RTL | sign-off mutants check, doc/testbench.rst |
+| power on the workload | | 107.4 mW (typical corner, estimate) | not built | sign-off power check |
+| static IR drop | 3% per rail | 0.108% (1.299 mV) | not built | sign-off ir check |
 
 ## RTL freeze
 
@@ -76,10 +77,10 @@ The ECO level's limits file is generated from the locked limits with the 137.5 M
 
 The design is not signed off. Every miss of the last sign-off run stands in `signoff/pending` with its figure and cause, and the main ones are these.
 
-- The post-route database was saved after extraction, which drops the router's patches, so the sign-off's routing check found 19,193 minimum-area violations that the router had not left. The stage now saves first and was run again; its sign-off is not yet recorded. One VDD to VSS short on Metal5, its LVS short and ten DRC markers are not yet diagnosed.
-- Setup misses by 0.796 ns at 20 endpoints, the worst two behind one net whose routed slew (4.97 ns) the slew repair did not see; hold misses by 0.035 ns at one SRAM input at the slow corner; 112 pins break the slew limit.
-- Clock insertion misses by 0.187 ns (core_clk) and 0.119 ns (axil_clk) once extracted; skew meets its limit.
-- At 7.27 ns the base misses by 1.097 ns at 190 endpoints, more than an ECO limited to 3% of the instances is likely to recover. The ECO revision has not been built.
+- The routed database is clean (routing, DRC, LVS), but the post-route repair of the third pass did not finish: its reroute stalled at 45 violations in one tile beside bank 4, where the repair had added cells to a dense cluster of the gather's select logic, and it was stopped. The base therefore has no repaired database, GDS or views from that pass.
+- Before that repair, setup misses by 0.673 ns at 57 endpoints, hold by 0.080 ns at the fast corner, and 922 pins break the slew limit at the slow corner.
+- Clock insertion misses by 0.281 ns (core_clk) and 0.126 ns (axil_clk) and core_clk skew by 0.073 ns, once extracted. The post-route repair's leaf delays for hold would make the latest sinks later still.
+- At 7.27 ns the base misses by 0.984 ns at 606 endpoints at global route, more than an ECO limited to 3% of the instances is likely to recover. The ECO revision has not been built.
 - An axil clear that lands just after the core takes a list write turns the write into a read in `xeng_regs`, while the interface note says that an access the core had taken completes (doc/testbench.rst, What is not checked).
 - The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
 - Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
