@@ -169,7 +169,8 @@ The own checks on the same database:
    SCAN SHIFT PASS
 
 The tree of this pass is later and wider than the last one (2.312 to 2.887 ns, skew 0.575 ns), with the same latest sinks, the gated pairing registers.
-The bad inputs of the two own checks were not run again on this database.
+The clock check's bad input, four delay cells in front of bank 7's B_CLK, failed as it must (``FAIL core_clk insertion 4.802 ns at g_bank\[7\].u_bank.u_sram.u_macro/B_CLK over 2.7 ns``).
+The scan check's bad inputs were not run again on this database.
 
 .. image:: clock_tree_third_pass.png
    :width: 600
