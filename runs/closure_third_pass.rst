@@ -170,7 +170,12 @@ The own checks on the same database:
 
 The tree of this pass is later and wider than the last one (2.312 to 2.887 ns, skew 0.575 ns), with the same latest sinks, the gated pairing registers.
 The clock check's bad input, four delay cells in front of bank 7's B_CLK, failed as it must (``FAIL core_clk insertion 4.802 ns at g_bank\[7\].u_bank.u_sram.u_macro/B_CLK over 2.7 ns``).
-The scan check's bad inputs were not run again on this database.
+The scan check's two bad inputs, built from this database, failed as they must:
+
+.. code-block:: text
+
+   scan_cut_chain: chain 3: length unknown (netlist 700), clock core_clk, FAIL: netlist trace stops: scan_cut has no driver; scan_out[3] never leaves X
+   scan_swap_scd: scan flops on no chain: 19 (\g_lane[2].u_lane.word_a[10]$_DFF_P_, ...), on two chains: 0
 
 .. image:: clock_tree_third_pass.png
    :width: 600
