@@ -10,6 +10,7 @@
 # scripts/eco_count.tcl (make check-eco-count) counts the changes of all rounds together
 # against 3% of the frozen instances.
 source flow/routed.tcl
+source flow/padding.tcl
 set round $::env(ECO_ROUND)
 if {$round ni {1 2 3}} {
     error "ECO_ROUND is $round; the specification allows rounds 1 to 3"
@@ -73,7 +74,9 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 step_done "hold"
 
 # ROUTING
+set padded [pad_edits $states_before]
 legalize_edits $states_before
+unpad_edits $padded
 step_done "legalization"
 puts "$stage_name: [unroute_edits $states_before] instances changed in this round"
 route_edits

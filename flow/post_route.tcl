@@ -4,6 +4,7 @@
 # the slow corner; then the changed nets are routed again, the block extracted again and
 # reported at both periods.
 source flow/routed.tcl
+source flow/padding.tcl
 set stage_name post_route
 set parasitics_dir $stage_dir/parasitics
 set ::clock_tree_built 1
@@ -37,13 +38,28 @@ step_done "remove fillers"
 # in front of the leaf buffer delays every register on that leaf. It stays only where the
 # paths into those registers keep the hold margin and the paths out of them the setup
 # margin. Leaves of port registers are left alone, since sign-off bounds their skew to the
-# mean arrival.
+# mean arrival. A delay stays only where the leaf's registers still see the clock within
+# the insertion limit of 2.7 ns less 50 ps at the slow corner: the third pass delayed 47
+# leaves of gated pairing registers that were already among the latest sinks, and the tree
+# grew later and wider (runs/closure_third_pass.rst). A miss that this leaves is a data path's
+# to mend, in the hold repair that follows.
+set insertion_limit [expr {2.7 - 0.05}]
 proc worst_path_slack {args} {
     set worst 1e30
     foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
         set worst [expr {min($worst, [$end slack] * 1e9)}]
     }
     return $worst
+}
+
+# The latest clock arrival, in ns at the slow corner, at registers that capture a path.
+proc latest_capture_clock {registers} {
+    set latest 0.0
+    foreach end [find_timing_paths -to $registers -path_delay max -corner slow \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set latest [expr {max($latest, [$end target_clk_delay] * 1e9)}]
+    }
+    return $latest
 }
 
 proc remove_buffer {buffer} {
@@ -119,11 +135,16 @@ foreach driver [dict keys $leaf_drivers] {
     set parent [[$driver findITerm A] getNet]
     lassign [$driver getLocation] x y
     set outcome "no room"
+    if {[latest_capture_clock $registers] > $insertion_limit} {
+        dict incr outcomes "already late"
+        continue
+    }
     foreach cell {sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
         buffer_loads $cell [$driver getName]_delay [$leaf getName]_delay $parent [list [$driver findITerm A]] $x $y "" 1
         set buffer [$block findInst [$driver getName]_delay]
         if {[worst_path_slack -to $registers -path_delay min] >= $hold_margin
-                && [worst_path_slack -from $registers -path_delay max] >= $setup_margin} {
+                && [worst_path_slack -from $registers -path_delay max] >= $setup_margin
+                && [latest_capture_clock $registers] <= $insertion_limit} {
             puts [format "post_route: %s delayed by %s, hold out of its registers %.3f to %.3f ns" \
                 [$leaf getName] $cell $hold_out [worst_path_slack -from $registers -path_delay min]]
             set outcome "delayed by $cell"
@@ -158,7 +179,9 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_clon
 step_done "setup"
 
 # ROUTING
+set padded [pad_edits $states_before]
 legalize_edits $states_before
+unpad_edits $padded
 step_done "legalization"
 unroute_edits $states_before
 route_edits
@@ -186,7 +209,9 @@ dict for {name state} [instance_states] {
     }
 }
 if {$second_edits > 0} {
+    set padded [pad_edits $states_before]
     legalize_edits $states_before
+    unpad_edits $padded
     unroute_edits $states_before
     route_edits
     save_stage post_route
