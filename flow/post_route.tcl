@@ -52,10 +52,11 @@ proc worst_path_slack {args} {
     return $worst
 }
 
-# The latest clock arrival, in ns at the slow corner, at registers that capture a path.
+# The latest clock arrival, in ns at the slow corner, at registers that capture a path: the
+# capture clock of a hold check, which takes the late derate, as the insertion check does.
 proc latest_capture_clock {registers} {
     set latest 0.0
-    foreach end [find_timing_paths -to $registers -path_delay max -corner slow \
+    foreach end [find_timing_paths -to $registers -path_delay min -corner slow \
             -group_path_count 100000 -endpoint_path_count 1] {
         set latest [expr {max($latest, [$end target_clk_delay] * 1e9)}]
     }
