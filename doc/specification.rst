@@ -293,11 +293,14 @@ The extraction uses the kit's nominal rules, with every capacitance 12% higher a
      - 30 ps
      - an ECO round changes fewer cells, and each one counts against the 3% budget
    * - slew and capacitance
-     - 10% of the limit
-     - the estimate follows Steiner trees, which routed nets exceed
+     - none
+     - judged on the extraction itself, not on an estimate
 
-The slew repair works from placement estimates, which a routed net can exceed by far, so every net that breaks the slew or capacitance limit on the extraction itself is also given a strong buffer (sg13g2_buf_16) at its driver.
-The post-route stage then extracts its reroute in a second pass and repeats that buffering and the hold repair on it, because rerouted nets are known only once extracted.
+Every net that breaks the slew or capacitance limit on the extraction is given a strong buffer (sg13g2_buf_16) at its driver.
+The placement-based slew repair (repair_design) is not run on the routed database: it judged nets on estimates that the extraction does not bear out, and its buffers in the dense corner beside bank 4 kept the reroute from converging (runs/post_route_third_pass.rst).
+The post-route stage then extracts its reroute in a second pass and repeats the buffering and the hold repair on it, because rerouted nets are known only once extracted.
+New and resized cells are legalized with two free sites on each side (flow/padding.tcl), so that the router reaches their pins.
+The leaf delays that mend skew-caused hold are refused where the leaf's registers would see the clock later than 2.65 ns at the slow corner, 50 ps inside the insertion limit.
 
 The base keeps no setup margin beyond these for the ECO.
 At 7.27 ns the repaired base misses by 1.097 ns at 190 endpoints (runs/closure_routed.rst), which a repair limited to 3% of the instances cannot be expected to recover, so the headroom has to come from the base's placement and tree.

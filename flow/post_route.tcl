@@ -17,11 +17,10 @@ set block [ord::get_db_block]
 # MARGINS
 # Hold: every new cell is timed on a placement estimate until the last extraction, and the
 # reroute moves its neighbours' wires, so the repairs leave 50 ps beyond the 50 ps of hold
-# uncertainty. Setup: the same estimates, on paths of sized cells. Slew and capacitance:
-# the estimate follows Steiner trees, which the routed nets exceed.
+# uncertainty. Setup: the same estimates, on paths of sized cells. Slew and capacitance are
+# judged on the extraction itself and take no margin.
 set hold_margin 0.05
 set setup_margin 0.05
-set electrical_margin 10
 
 # BEFORE REPAIR
 extract_spef route $stage_dir/route.odb
@@ -164,18 +163,22 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 step_done "hold"
 
 # SLEW AND CAPACITANCE
-# repair_design estimates the nets that it changes from their placement and leaves the
-# extracted parasitics on every other net. On a routed database repair_timing reads global
-# routes instead, which this database has only as they follow the detailed wires, and
-# repair_design stopped on one of them with RSZ-0074.
+# Only the nets that break a limit on the extracted parasitics are mended, each with a strong
+# buffer at its driver (flow/routed.tcl); the second pass below judges the rerouted nets on
+# their own extraction. repair_design is not run here: it judged the nets on placement
+# estimates, found 250 slew and 26 fanout misses that the extraction does not show, and
+# added 55 buffers and 186 resized cells, many in the dense corner beside bank 4. With it
+# the reroute of the third pass stood at 1,004 shorts and spacing violations after five
+# passes, all within 200 um of that corner; the ECO round on the same routed database,
+# which makes the same extracted buffering and hold repair without repair_design, routed
+# to none in seven (runs/post_route_third_pass.rst).
 buffer_extracted_violators post_route_slew_
-est::set_parasitics_src placement
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
 step_done "slew and capacitance"
 
 # SETUP
-# Sizing and pin swaps only. Rebuffering and cloning build their trees from the global
-# routes (RSZ-0074 as above), and removing a buffer can undo a hold repair.
+# Sizing and pin swaps only. Rebuffering and cloning build their trees from global routes,
+# which a routed database has only as they follow its detailed wires (repair_design stopped
+# on one of them with RSZ-0074), and removing a buffer can undo a hold repair.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 step_done "setup"
 
