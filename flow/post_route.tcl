@@ -166,12 +166,13 @@ step_done "hold"
 # Only the nets that break a limit on the extracted parasitics are mended, each with a strong
 # buffer at its driver (flow/routed.tcl); the second pass below judges the rerouted nets on
 # their own extraction. repair_design is not run here: it judged the nets on placement
-# estimates, found 250 slew and 26 fanout misses that the extraction does not show, and
-# added 55 buffers and 186 resized cells, many in the dense corner beside bank 4. With it
-# the reroute of the third pass stood at 1,004 shorts and spacing violations after five
-# passes, all within 200 um of that corner; the ECO round on the same routed database,
+# estimates, found 250 slew and 26 fanout misses on them after every extracted miss had
+# been buffered, and added 55 buffers and resized 186 cells. With it the reroute of the
+# third pass stood at 1,004 shorts and spacing violations after six passes, all in the
+# dense corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um); the ECO round on the
+# same routed database,
 # which makes the same extracted buffering and hold repair without repair_design, routed
-# to none in seven (runs/post_route_third_pass.rst).
+# to none in eight passes (runs/post_route_third_pass.rst).
 buffer_extracted_violators post_route_slew_
 step_done "slew and capacitance"
 
