@@ -170,9 +170,8 @@ step_done "hold"
 # been buffered, and added 55 buffers and resized 186 cells. With it the reroute of the
 # third pass stood at 1,004 shorts and spacing violations after six passes, all in the
 # dense corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um); the ECO round on the
-# same routed database,
-# which makes the same extracted buffering and hold repair without repair_design, routed
-# to none in eight passes (runs/post_route_third_pass.rst).
+# same routed database, which makes the same extracted buffering and hold repair without
+# repair_design, routed to none in eight passes (runs/post_route_third_pass.rst).
 buffer_extracted_violators post_route_slew_
 step_done "slew and capacitance"
 
