@@ -388,6 +388,46 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 45 after 16 passes, one tile beside bank 4
      -
      - closure_third_pass.rst
+   * - post-route repair B, third pass (1055cd2), with repair_design
+     - reroute, 6th pass (stopped)
+     -
+     -
+     -
+     -
+     - 0
+     - 1,004 after 6 passes, all in the corner beside bank 4
+     -
+     - post_route_third_pass.rst
+   * - ECO round 1 trial on the unrepaired routed database (2dc86fe)
+     - rerouted and extracted, 7.27 ns
+     - -0.717 (at 7.27)
+     - -0.717, -9.3, 65 (from -0.974, -62.0, 341)
+     - -9.292
+     - +0.011 (fast)
+     - 0
+     - 0 router violations; 473 instances changed (0.49%)
+     -
+     - post_route_third_pass.rst
+   * - post-route repair C, third pass (a48f43a), recorded sign-off of final.odb
+     - post-route repair, two passes; GDS; whole sign-off
+     - -0.522
+     - -0.822, -18.609, 155 (flow extraction)
+     - -0.780
+     - +0.040 (fast), +0.095 (typical), +0.126 (slow)
+     - 0
+     - 0 routing, 0 DRC, LVS clean
+     - 1,536,868
+     - post_route_third_pass.rst
+   * - ECO round 1 on final.odb (6ec48ba)
+     - rerouted and extracted, 7.27 ns
+     - -0.275 (at 7.27, flow extraction)
+     - -0.275, -2.449, 29
+     - -2.449
+     - +0.050 (fast)
+     - 0
+     - 0 router violations
+     -
+     - post_route_third_pass.rst
    * - flow checks on bad inputs
      - each stops where intended
      -
