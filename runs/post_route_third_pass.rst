@@ -197,7 +197,38 @@ ECO round 1 on the final database
    fast hold   WNS   0.050 ns  failing: none
 
 The worst endpoints left are the slots' step clock gates (``g_slot[7]`` -0.275 ns, ``g_slot[3]`` -0.246 ns), ``u_slots.entry_free`` and the resolver's queue counts, each a path that sizing alone has already worked on.
-ECO_ROUND1_COUNT
+The instance count over round 1 (``make check-eco-count`` with the databases held):
+
+.. code-block:: text
+
+   instances in the frozen database              97002
+   added 17, removed 0, resized 67, moved 53
+   changed in all, each instance once               84       2910
+   changed, percent of frozen                   0.087%     3.000%
+   sequential instances added 0, macros changed 0, clock nets changed 0 of 3288
+   ECO COUNT PASS; the four bad cases and a missing database fail
+
+The ECO level's recorded sign-off of round 1 (``signoff run signoff/xeng_eco.toml --record -j 5 --out build/signoff/xeng_eco``, the command of ``make signoff-eco``):
+
+ECO_SIGNOFF
+
+ECO round 2
+-----------
+
+Round 2 ran on round 1's database at 8 threads (the command of the Makefile's ECO stage with ``ECO_ROUND=2``), to see what a second round of the same moves gives:
+
+.. code-block:: text
+
+   extracted violators     6 nets, 1 buffered
+   setup by sizing         1 upsized, 22 pin swaps; no buffer
+   49 instances changed, 82 nets rerouted; detailed route 1,159 / 141 / 45 / 0 (898 s)
+   slow setup  WNS  -0.236 ns  TNS   -2.182 ns     27 failing endpoints
+   slow hold   WNS   0.128 ns;  fast hold 0.038 ns
+   slow slew 10 pins, capacitance 0 pins over the limit
+
+Sizing and pin swaps are spent after one round: the second gained 0.039 ns.
+The paths left (offer_valid to the slots' step clock gates, entry_free, the resolver's queue counts) need buffering or moved cells, which the round's buffer step did not find on placement estimates.
+Round 2 is not part of the ECO revision (``ECO_ROUNDS`` stays 1) and was not signed off; a third round with a move of its own for these paths is the next step.
 
 ECO trial on the routed database
 --------------------------------

@@ -10,27 +10,28 @@ Its planned size of about 33,000 standard cells was corrected by trial synthesis
 The placement of the closure runs (runs/closure.rst): SRAMs, cell density, the channel fences and the clock trunk.
 
 Two revisions share the pins and the outline: the base at 132 MHz and a timing ECO of it at 137.5 MHz (flow/eco_round.tcl, signoff/xeng_eco.toml).
-The design is not signed off, and the ECO revision has not been built yet.
+Neither is signed off: the base's sign-off is open on setup at 9 endpoints and on slew at 11 pins, the ECO revision (one round so far) on setup and slew, and the clock tree misses its insertion and skew limits in both.
 
 ## Targets and results
 
-The routed figures come from the whole sign-off run of the third full pass (runs/closure_third_pass.rst) on its routed database before the post-route repair, built by the flow of commit fe21d6c with the RTL of c31a817; that pass's post-route repair was stopped before it ended. Figures marked estimate rest on the flow's own extraction or on placement parasitics.
+The base figures come from the recorded whole sign-off run of the base's final database (runs/post_route_third_pass.rst): the routed database of the third full pass (flow of fe21d6c, RTL of c31a817) repaired by the post-route stage of commit a48f43a (6ec48ba differs from it in comments only). The ECO figures come from ECO round 1 on that database, flow of 6ec48ba, and its sign-off run (runs/post_route_third_pass.rst). Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
 
 | target | specification | base, 132 MHz | ECO, 137.5 MHz | run |
 |---|---|---|---|---|
-| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS -0.673 ns, 57 of 20,249 endpoints; hold -0.080 ns fast (67 endpoints), -0.046 ns typical, -0.003 ns slow; before the post-route repair | not built; the base at 7.27 ns at global route: -0.984 ns, TNS -158.3 ns, 606 endpoints (estimate) | runs/closure_third_pass.rst |
+| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS -0.522 ns, 9 of 20,249 endpoints, TNS -0.780 ns; hold met at every corner (+0.040 ns fast) | after round 1: ECO_SETUP | runs/post_route_third_pass.rst |
 | fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | same RTL | doc/testbench.rst |
-| standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 96,587 placed with buffers, ties, tree and diodes | | runs/synthesis_n12.rst, sign-off |
-| die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2; utilization 60.8% after routing | frozen | flow/floorplan.tcl |
-| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.308 to 2.981 ns, axil_clk 2.796 to 2.826 ns (own check, sign-off SPEF) | not built | runs/closure_third_pass.rst |
-| clock skew | at most 0.6 ns | 0.673 ns core_clk, 0.030 ns axil_clk (own check); 0.641 ns (sign-off) | not built | runs/closure_third_pass.rst |
-| slew, capacitance | 1 ns, Liberty limits | 922 pins over 1 ns at the slow corner, 8 over capacitance, before the post-route repair | not built | runs/closure_third_pass.rst |
-| routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean, 0 antennas; every port buffered | not built | runs/closure_third_pass.rst |
-| scan shift | all eight chains | pass (9,786 scan flops) | not built | runs/closure_third_pass.rst |
+| standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 96,993 placed with buffers, ties, tree and diodes | ECO_CELLS | runs/synthesis_n12.rst, sign-off |
+| die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2; utilization 61.1% after routing | frozen | flow/floorplan.tcl |
+| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.311 to 2.999 ns, axil_clk 2.796 to 2.826 ns (own check, sign-off SPEF) | ECO_INSERTION | runs/post_route_third_pass.rst |
+| clock skew | at most 0.6 ns | 0.687 ns core_clk, 0.030 ns axil_clk (own check); 0.654 ns (sign-off) | ECO_SKEW | runs/post_route_third_pass.rst |
+| slew, capacitance | 1 ns, Liberty limits | 11 pins over 1 ns at the slow corner (worst 1.982 ns), 1 SRAM output over capacitance (64.71 fF against 64 fF) | ECO_SLEW | runs/post_route_third_pass.rst |
+| routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean, 0 antennas; every port buffered | ECO_ROUTE | runs/post_route_third_pass.rst |
+| scan shift | all eight chains | pass (9,786 scan flops) | ECO_SCAN | runs/post_route_third_pass.rst |
 | line and branch coverage | 90% | 100% of lines, 99.3% of branches | same RTL | sign-off coverage check |
 | mutants | 26 of 30 | 26 of 30 (18 of 20 in control logic) | same RTL | sign-off mutants check, doc/testbench.rst |
-| power on the workload | | 107.4 mW (typical corner, estimate) | not built | sign-off power check |
-| static IR drop | 3% per rail | 0.108% (1.299 mV) | not built | sign-off ir check |
+| power on the workload | | 107.8 mW (typical corner, estimate) | ECO_POWER | sign-off power check |
+| static IR drop | 3% per rail | 0.102% (1.219 mV) | ECO_IR | sign-off ir check |
+| ECO changes | at most 3% of instances, no flop added, each round equivalent | | ECO_COUNT | runs/post_route_third_pass.rst |
 
 ## RTL freeze
 
