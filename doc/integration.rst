@@ -43,15 +43,15 @@ The block's insertion delay, measured from each clock pin on the extracted slow-
      - base, slow corner
      - ECO revision
    * - ``core_clk``, 9,729 sinks with 17 SRAM clock pins
-     - 2.308 to 2.981 ns, skew 0.673 ns
-     - not yet built
+     - 2.311 to 2.999 ns, skew 0.687 ns
+     - 2.311 to 3.000 ns, skew 0.689 ns
    * - ``axil_clk``, 74 sinks
      - 2.796 to 2.826 ns, skew 0.030 ns
-     - not yet built
+     - 2.797 to 2.827 ns, skew 0.030 ns
 
-The base figures come from the routed database of the third full pass before its post-route repair (runs/closure_third_pass.rst), and the sign-off run of the same database gives mean arrivals of 2.385 ns (``core_clk``) and 2.680 ns (``axil_clk``).
-The post-route repair delays some gated pairing-buffer leaves for hold, so the repaired base will be later at those sinks.
-The ECO may resize clock buffers but keeps the tree's topology, so its insertion is expected close to the base's.
+The base figures come from the base's final database and the SPEF of its recorded sign-off run, the ECO figures from ECO round 1 and the SPEF of its sign-off run (runs/post_route_third_pass.rst).
+The base's sign-off gives mean arrivals of 2.389 ns (``core_clk``) and 2.680 ns (``axil_clk``) at the slow corner.
+ECO round 1 left the tree as it was, so its insertion is the base's within a picosecond.
 
 The specification's limits are 2.7 ns of insertion and 0.6 ns of skew.
 
@@ -124,11 +124,11 @@ Power
      - base
      - run
    * - power on the workload bench, typical corner
-     - 107.4 mW (clock 33.1 mW, SRAMs 10.5 mW); an estimate from zero-delay activity, before the post-route repair
-     - sign-off power check, runs/closure_third_pass.rst
+     - base 107.8 mW (clock 33.1 mW, SRAMs 10.5 mW), ECO revision 112.4 mW; estimates from zero-delay activity
+     - sign-off power checks of both levels, runs/post_route_third_pass.rst
    * - static IR drop inside the block
-     - 0.108% (1.299 mV) of the 3% per rail
-     - sign-off ir check, runs/closure_third_pass.rst
+     - base 0.102% (1.219 mV), ECO revision 0.106% (1.272 mV), of the 3% per rail
+     - sign-off ir checks of both levels, runs/post_route_third_pass.rst
 
 The block's share is measured from its own TopMetal1 pins.
 The chip's own grid drop adds to it, so the chip grid must keep its part within what remains of the 3% per rail.
@@ -186,20 +186,20 @@ Their clock-to-output arcs came out earlier than a timing report of the same pat
 Open items
 ----------
 
-The base is not signed off and the ECO revision has not been built. signoff/pending lists every open item with its figure, and these matter at the top:
+Neither revision is signed off. signoff/pending lists every open item with its figure, and these matter at the top:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - post-route repair, base
-     - not finished: its reroute stalled at 45 violations beside bank 4
-   * - setup, base, before that repair
-     - -0.673 ns at 57 endpoints, all of them inside the block
-   * - hold, base, before that repair
-     - -0.080 ns at the fast corner, 67 endpoints inside the block
+   * - setup, base at 7.58 ns
+     - -0.522 ns at 9 endpoints, all inside the block (a lane register fed through the corner beside bank 4, the slots' step clock gates, resolver queue counts)
+   * - setup, ECO revision at 7.27 ns
+     - -0.275 ns at 29 endpoints, all inside the block, after one ECO round; a second round gave -0.236 ns and is not part of the revision
+   * - hold
+     - met at every corner in both revisions
+   * - slew and capacitance
+     - base 11 pins and ECO 12 pins over 1 ns at the slow corner, all inside the block; one SRAM output 0.7 fF over its 64 fF limit
    * - clock insertion and skew
-     - 2.981 ns ``core_clk``, 2.826 ns ``axil_clk``, against 2.7 ns; ``core_clk`` skew 0.673 ns against 0.6 ns
-   * - ECO revision at 137.5 MHz
-     - the base misses 7.27 ns by 0.984 ns at 606 endpoints at global route (estimate)
+     - 2.999 ns ``core_clk`` (3.000 ns ECO), 2.826 ns ``axil_clk``, against 2.7 ns; ``core_clk`` skew 0.687 ns against 0.6 ns

@@ -210,7 +210,19 @@ The instance count over round 1 (``make check-eco-count`` with the databases hel
 
 The ECO level's recorded sign-off of round 1 (``signoff run signoff/xeng_eco.toml --record -j 5 --out build/signoff/xeng_eco``, the command of ``make signoff-eco``):
 
-ECO_SIGNOFF
+.. code-block:: text
+
+   SIGNOFF FAIL xeng_eco (not signed off): 28 passed; failed: slack, electrical;
+   not applicable: rebuilt, levels, faults, record
+   fail setup/func/slow_1p08V_125C: -0.27468 ns, u_slots.offer_valid[1]$_DFF_PN0_/Q to
+        u_slots.g_slot[7].u_step_gate.u_cell/GATE; 29 of 20249 endpoints miss, by 2.449 ns in all
+   fail slew/func/slow_1p08V_125C: 12 pins over; worst place42256/A 1.322 ns
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; B_DOUT[28] of bank 0, 64.72 fF (at most 64)
+   PASS equiv, frozen, routing, drc, lvs, ir (0.106%), power (112.4 mW, estimate), mutants, gatesim, ...
+
+The verdict is FAIL rather than OPEN because the xeng_eco rows of signoff/pending were written while the run was going; it read none.
+The own checks on eco.odb: scan shift passes (9,786 flops) and its two bad inputs fail; the clock check gives core_clk 2.311 to 3.000 ns, skew 0.689 ns, axil_clk 2.797 to 2.827 ns, and fails, as does its bad input.
+``make views`` built both revisions' views; check_views passed on each (326 signal pins, 2 supply pins, 3 Liberty models, 326 pin-order rows), the two pin orders are equal, and the check failed on its two bad inputs.
 
 ECO round 2
 -----------

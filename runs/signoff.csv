@@ -13,3 +13,17 @@ xeng,setup_slack_ns,-0.521689
 xeng,synth_cells,136874
 xeng,timed_endpoints,42386
 xeng,wire_length_um,6.84073e+06
+xeng_eco,bench_fill_cycles,2269
+xeng_eco,cell_area_um2,1.53735e+06
+xeng_eco,core_area_um2,3.81936e+06
+xeng_eco,die_area_um2,3.90556e+06
+xeng_eco,excepted_endpoints,1964
+xeng_eco,exceptions,8
+xeng_eco,hold_slack_ns,0.050145
+xeng_eco,max_delays_ns,23.635
+xeng_eco,period_ns,7.27
+xeng_eco,power_mw,112.435
+xeng_eco,setup_slack_ns,-0.274675
+xeng_eco,synth_cells,96507
+xeng_eco,timed_endpoints,42386
+xeng_eco,wire_length_um,6.83855e+06

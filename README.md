@@ -18,20 +18,20 @@ The base figures come from the recorded whole sign-off run of the base's final d
 
 | target | specification | base, 132 MHz | ECO, 137.5 MHz | run |
 |---|---|---|---|---|
-| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS -0.522 ns, 9 of 20,249 endpoints, TNS -0.780 ns; hold met at every corner (+0.040 ns fast) | after round 1: ECO_SETUP | runs/post_route_third_pass.rst |
+| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS -0.522 ns, 9 of 20,249 endpoints, TNS -0.780 ns; hold met at every corner (+0.040 ns fast) | after round 1: setup WNS -0.275 ns, 29 of 20,249 endpoints, TNS -2.449 ns; hold met (+0.050 ns fast) | runs/post_route_third_pass.rst |
 | fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | same RTL | doc/testbench.rst |
-| standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 96,993 placed with buffers, ties, tree and diodes | ECO_CELLS | runs/synthesis_n12.rst, sign-off |
+| standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 96,993 placed with buffers, ties, tree and diodes | 97,010 placed; 84 instances changed | runs/synthesis_n12.rst, sign-off |
 | die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2; utilization 61.1% after routing | frozen | flow/floorplan.tcl |
-| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.311 to 2.999 ns, axil_clk 2.796 to 2.826 ns (own check, sign-off SPEF) | ECO_INSERTION | runs/post_route_third_pass.rst |
-| clock skew | at most 0.6 ns | 0.687 ns core_clk, 0.030 ns axil_clk (own check); 0.654 ns (sign-off) | ECO_SKEW | runs/post_route_third_pass.rst |
-| slew, capacitance | 1 ns, Liberty limits | 11 pins over 1 ns at the slow corner (worst 1.982 ns), 1 SRAM output over capacitance (64.71 fF against 64 fF) | ECO_SLEW | runs/post_route_third_pass.rst |
-| routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean, 0 antennas; every port buffered | ECO_ROUTE | runs/post_route_third_pass.rst |
-| scan shift | all eight chains | pass (9,786 scan flops) | ECO_SCAN | runs/post_route_third_pass.rst |
+| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.311 to 2.999 ns, axil_clk 2.796 to 2.826 ns (own check, sign-off SPEF) | core_clk 2.311 to 3.000 ns, axil_clk 2.797 to 2.827 ns (own check) | runs/post_route_third_pass.rst |
+| clock skew | at most 0.6 ns | 0.687 ns core_clk, 0.030 ns axil_clk (own check); 0.654 ns (sign-off) | 0.689 ns core_clk (own check); 0.656 ns (sign-off) | runs/post_route_third_pass.rst |
+| slew, capacitance | 1 ns, Liberty limits | 11 pins over 1 ns at the slow corner (worst 1.982 ns), 1 SRAM output over capacitance (64.71 fF against 64 fF) | 12 pins over 1 ns at the slow corner (worst 1.322 ns), the same SRAM output over capacitance (64.72 fF) | runs/post_route_third_pass.rst |
+| routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean, 0 antennas; every port buffered | 0 routing violations, 0 DRC markers, LVS clean | runs/post_route_third_pass.rst |
+| scan shift | all eight chains | pass (9,786 scan flops) | pass (9,786 scan flops) | runs/post_route_third_pass.rst |
 | line and branch coverage | 90% | 100% of lines, 99.3% of branches | same RTL | sign-off coverage check |
 | mutants | 26 of 30 | 26 of 30 (18 of 20 in control logic) | same RTL | sign-off mutants check, doc/testbench.rst |
-| power on the workload | | 107.8 mW (typical corner, estimate) | ECO_POWER | sign-off power check |
-| static IR drop | 3% per rail | 0.102% (1.219 mV) | ECO_IR | sign-off ir check |
-| ECO changes | at most 3% of instances, no flop added, each round equivalent | | ECO_COUNT | runs/post_route_third_pass.rst |
+| power on the workload | | 107.8 mW (typical corner, estimate) | 112.4 mW (typical corner, estimate) | sign-off power check |
+| static IR drop | 3% per rail | 0.102% (1.219 mV) | 0.106% (1.272 mV) | sign-off ir check |
+| ECO changes | at most 3% of instances, no flop added, each round equivalent | | one round: 84 of 97,002 instances (0.087%), no flop added, equivalent (sign-off equiv) | runs/post_route_third_pass.rst |
 
 ## RTL freeze
 
@@ -76,12 +76,15 @@ The ECO level's limits file is generated from the locked limits with the 137.5 M
 
 ## Open items
 
-The design is not signed off. Every miss of the last sign-off run stands in `signoff/pending` with its figure and cause, and the main ones are these.
+Neither revision is signed off. Every miss of the last sign-off runs stands in `signoff/pending` with its figure and cause, and the main ones are these.
 
-- The routed database is clean (routing, DRC, LVS), but the post-route repair of the third pass did not finish: its reroute stalled at 45 violations in one tile beside bank 4, where the repair had added cells to a dense cluster of the gather's select logic, and it was stopped. The base therefore has no repaired database, GDS or views from that pass.
-- Before that repair, setup misses by 0.673 ns at 57 endpoints, hold by 0.080 ns at the fast corner, and 922 pins break the slew limit at the slow corner.
-- Clock insertion misses by 0.281 ns (core_clk) and 0.126 ns (axil_clk) and core_clk skew by 0.073 ns, once extracted. The post-route repair's leaf delays for hold would make the latest sinks later still.
-- At 7.27 ns the base misses by 0.984 ns at 606 endpoints at global route, more than an ECO limited to 3% of the instances is likely to recover. The ECO revision has not been built.
+- Base setup misses 7.58 ns by 0.522 ns at 9 endpoints: a lane's word register fed through the dense select corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um), the slots' step clock gates and resolver queue counts. The post-route repair sized these paths before its reroute, which lengthened them. Hold is met at every corner in both revisions.
+- The ECO revision misses 7.27 ns by 0.275 ns at 29 endpoints after one round (84 instances changed, 0.087%). A second round of the same sizing gave -0.236 ns and is not part of the revision; the paths left need buffering or moved cells.
+- 11 pins (ECO 12) break the 1 ns slew limit at the slow corner, on nets that a strong buffer already drives across the same corner, and one SRAM output is 0.7 fF over its 64 fF limit.
+- Clock insertion misses by 0.30 ns (core_clk) and 0.13 ns (axil_clk), and core_clk skew by 0.09 ns. The latest sinks are gated pairing registers behind a balance pad that the tree's placement estimate put in front of a branch it had as early (runs/post_route_third_pass.rst, The latest clock sink).
+- The routed base's corner beside bank 4 is the densest place of the block and the cause of the stalled reroutes of earlier repairs; placement there is the base's next fix.
+- `make signoff` from a clean checkout has not been run: a rebuild to both GDS files takes about six hours before the sign-off starts. The recorded runs ran the same sign-off commands on databases built by the same flow stages (runs/post_route_third_pass.rst says which).
 - An axil clear that lands just after the core takes a list write turns the write into a read in `xeng_regs`, while the interface note says that an access the core had taken completes (doc/testbench.rst, What is not checked).
 - The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
 - Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
+- Release 1.0 is not declared: no release run from a clean checkout has been recorded.
