@@ -55,7 +55,7 @@ grt_repair_inputs = $(common_inputs) flow/grt_repair.tcl flow/route_setup.tcl
 global_route_inputs = $(common_inputs) flow/global_route.tcl flow/route_setup.tcl
 route_drt_inputs = $(common_inputs) flow/detail_route.tcl
 route_inputs = $(common_inputs) flow/antenna.tcl flow/routed.tcl flow/netedit.tcl
-post_route_inputs = $(common_inputs) flow/post_route.tcl flow/routed.tcl flow/extract.tcl flow/route_setup.tcl flow/netedit.tcl flow/padding.tcl
+post_route_inputs = $(common_inputs) flow/post_route.tcl flow/routed.tcl flow/extract.tcl flow/route_setup.tcl flow/netedit.tcl flow/padding.tcl flow/clock_trim.tcl flow/clock_arrival.tcl flow/repeaters.tcl
 place_inputs = $(common_inputs) flow/detail_place.tcl flow/mouths.tcl flow/corners.tcl flow/netedit.tcl
 
 # A stamp is rewritten only when the content of its inputs changes, so a file that is
@@ -283,7 +283,7 @@ check-clock-tree: $(CLOCK_DB)
 # base's final.odb. ECO_ROUNDS is the number of rounds that the revision uses (at most three).
 ECO_ROUNDS = 1
 STAGE_THREADS_eco_round = 8
-eco_round_inputs = $(common_inputs) flow/eco_round.tcl flow/routed.tcl flow/extract.tcl flow/route_setup.tcl flow/netedit.tcl flow/padding.tcl
+eco_round_inputs = $(common_inputs) flow/eco_round.tcl flow/routed.tcl flow/extract.tcl flow/route_setup.tcl flow/netedit.tcl flow/padding.tcl flow/repeaters.tcl flow/clock_trim.tcl flow/clock_skew.tcl flow/clock_arrival.tcl
 eco_round1_inputs = $(eco_round_inputs)
 eco_round2_inputs = $(eco_round_inputs)
 eco_round3_inputs = $(eco_round_inputs)

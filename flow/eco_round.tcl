@@ -5,12 +5,15 @@
 # the ECO's period, routes what changed, extracts again and reports.
 #
 # What the specification freezes stays: function, outline, pins, SRAM placement and the
-# clock tree's topology. A round only resizes cells, swaps their pins, and inserts buffers
-# on data nets through the repair commands; it adds no flop and leaves clock nets alone.
+# clock tree's topology. A round only resizes cells, clock buffers included, swaps their
+# pins, and inserts buffers on data nets; it adds no flop and connects no clock net anew.
 # scripts/eco_count.tcl (make check-eco-count) counts the changes of all rounds together
 # against 3% of the frozen instances.
 source flow/routed.tcl
 source flow/padding.tcl
+source flow/repeaters.tcl
+source flow/clock_trim.tcl
+source flow/clock_skew.tcl
 set round $::env(ECO_ROUND)
 if {$round ni {1 2 3}} {
     error "ECO_ROUND is $round; the specification allows rounds 1 to 3"
@@ -47,9 +50,22 @@ step_done "remove fillers"
 
 # SLEW AND CAPACITANCE
 # Nets that break a limit on the extracted parasitics get a strong buffer at their driver
-# before any repair estimates a net again (flow/routed.tcl).
+# before any repair estimates a net again (flow/routed.tcl), and a repeater half way to their
+# far loads where a strong buffer drives them already (flow/repeaters.tcl).
 buffer_extracted_violators ${stage_name}_slew_
+repeat_strong_violators ${stage_name}_repeat_
 step_done "slew and capacitance"
+
+# CLOCK BUFFER SIZES
+# Pads on the launch clock paths of failing endpoints stronger, the last buffer before their
+# capture weaker, where setup around the registers below gains and hold into them, the
+# insertion limit (2.7 ns less 50 ps, as in flow/post_route.tcl) and the tree's earliest
+# arrival hold (flow/clock_skew.tcl), as does the specification's clock-pin slew of 150 ps,
+# judged at every corner, the slow one included. Sizes only: the tree's topology stays.
+set arrivals [clock_sink_arrivals core_clk slow]
+lassign [trim_arrival_range $arrivals core_clk] core_early core_late
+size_clock_buffers_for_setup $hold_margin [expr {2.7 - 0.05}] $core_early 0.15
+step_done "clock buffer sizes"
 
 # SETUP
 # Sizing and pin swaps first, on every violating endpoint. Rebuffering and cloning build their

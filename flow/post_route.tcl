@@ -1,10 +1,13 @@
 # POST-ROUTE REPAIR
-# On the routed database, with extracted parasitics: hold that the tree's skew causes, then
+# On the routed database, with extracted parasitics: balance pads that make the tree late,
+# hold that the tree's skew causes, then
 # hold and removal at the fast, typical and slow corners, slew and capacitance, and setup at
 # the slow corner; then the changed nets are routed again, the block extracted again and
 # reported at both periods.
 source flow/routed.tcl
 source flow/padding.tcl
+source flow/clock_trim.tcl
+source flow/repeaters.tcl
 set stage_name post_route
 set parasitics_dir $stage_dir/parasitics
 set ::clock_tree_built 1
@@ -30,6 +33,21 @@ report_figures route
 step_done "report before repair"
 set states_before [start_edits]
 step_done "remove fillers"
+
+# BALANCE PADS
+# Pads above sinks that arrive after 2.6 ns at the slow corner are taken out where setup
+# allows (flow/clock_trim.tcl); a path that met setup may lose up to 150 ps below zero,
+# which the setup sizing of both passes then owes it. The limit keeps 100 ps below the
+# specification's 2.7 ns for what the timer does not see here: the wire that a removed pad
+# leaves between its input net and its loads is timed only after the reroute's extraction,
+# and sign-off's extraction read the latest sink 18 ps later than the flow's in the third
+# pass.
+trim_balance_pads [expr {2.7 - 0.1}] $setup_margin 0.15
+# Then pads on the launch clock paths of the paths that the ECO's period would fail: setup
+# slack below 0.3 ns at 7.58 ns: 7.27 ns takes 0.31 ns, less the 9 ps by which its 3% setup
+# uncertainty is smaller.
+trim_launch_pads 0.3 $::trim_earliest
+step_done "clock trim"
 
 # SKEW-CAUSED HOLD
 # A hold miss that the clock skew alone explains, with the capture clock later than the
@@ -173,6 +191,7 @@ step_done "hold"
 # same routed database, which makes the same extracted buffering and hold repair without
 # repair_design, routed to none in eight passes (runs/post_route_third_pass.rst).
 buffer_extracted_violators post_route_slew_
+repeat_strong_violators post_route_repeat_
 step_done "slew and capacitance"
 
 # SETUP
@@ -193,8 +212,13 @@ route_edits
 # SECOND PASS
 # The rerouted nets are judged on their own extraction, in a session of its own from the
 # saved database: the nets that break the slew or capacitance limit get a strong buffer at
-# their driver, read before any repair estimates a net again, and hold is repaired at every
-# corner. What this changes is routed again.
+# their driver, read before any repair estimates a net again, and a repeater where a strong
+# buffer drives them already (flow/repeaters.tcl); setup is sized again and hold repaired at
+# every corner. What this changes is routed again.
+# The setup sizing is here because the first pass's sizing ran before its reroute, which
+# lengthened the nets of the worst paths: the third pass's repaired base ended at -0.522 ns
+# at 9 endpoints, while the ECO round's same sizing on the extraction after that reroute
+# took the worst path to -0.275 ns at 7.27 ns (runs/post_route_third_pass.rst).
 # The database is saved before any extraction in this session, which drops the router's
 # patches from the wires (19,000 minimum-area violations in sign-off's routing check when it
 # came first).
@@ -205,6 +229,9 @@ step_done "extract, first pass"
 report_figures post_route_first {hold electrical}
 set states_before [start_edits]
 buffer_extracted_violators post_route_second_
+repeat_strong_violators post_route_second_repeat_
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 set second_edits 0
 dict for {name state} [instance_states] {
