@@ -179,7 +179,8 @@ proc trim_arrival_range {arrivals clock} {
 # latest sinks, 2.79 to 2.83 ns, each cost their 27 to 33 registers 0.12 to 0.16 ns of
 # setup, from +0.02 to +0.09 ns). No sink below a removed pad may come earlier than the
 # tree's earliest sink before the trim, so that the skew does not grow.
-proc trim_balance_pads {limit setup_margin setup_debt} {
+# With CORE_PADS 0 only the earliest arrival is read and axil_clk trimmed.
+proc trim_balance_pads {limit setup_margin setup_debt {core_pads 1}} {
     set block [ord::get_db_block]
     set removed 0
     set refused 0
@@ -189,6 +190,9 @@ proc trim_balance_pads {limit setup_margin setup_debt} {
         lassign [trim_arrival_range $arrivals core_clk] core_early core_late
         if {$round == 1} {
             set earliest $core_early
+        }
+        if {!$core_pads} {
+            break
         }
         lassign [trim_arrival_range $arrivals axil_clk] axil_early axil_late
         puts [format "clock trim round %d: core_clk %.3f to %.3f ns, axil_clk %.3f to %.3f ns" \

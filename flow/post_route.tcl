@@ -35,17 +35,16 @@ set states_before [start_edits]
 step_done "remove fillers"
 
 # BALANCE PADS
-# Pads above sinks that arrive after 2.6 ns at the slow corner are taken out where setup
-# allows (flow/clock_trim.tcl); a path that met setup may lose up to 150 ps below zero,
-# which the setup sizing of both passes then owes it. The limit keeps 100 ps below the
-# specification's 2.7 ns for what the timer does not see here: the wire that a removed pad
-# leaves between its input net and its loads is timed only after the reroute's extraction,
-# and sign-off's extraction read the latest sink 18 ps later than the flow's in the third
-# pass.
-trim_balance_pads [expr {2.7 - 0.1}] $setup_margin 0.15
-# Then pads on the launch clock paths of the paths that the ECO's period would fail: setup
-# slack below 0.3 ns at 7.58 ns: 7.27 ns takes 0.31 ns, less the 9 ps by which its 3% setup
-# uncertainty is smaller.
+# Pads on the launch clock paths of the paths that the ECO's period would fail, setup slack
+# below 0.3 ns at 7.58 ns (7.27 ns takes 0.31 ns, less the 9 ps by which its 3% setup
+# uncertainty is smaller), are taken out where setup around their registers gains, and
+# axil_clk loses root delay cells while its sinks arrive after 2.6 ns and its mean stays
+# within 50 ps below core_clk's (flow/clock_trim.tcl).
+# Pads above late core_clk sinks are left: in the run that took 66 of them out, the clock net
+# that two of them had fed was routed again around the dense corner beside bank 4, its
+# capacitance went from 0.381 to 0.772 pF, and the 64 registers of two gated pairing branches
+# came to 3.5 ns (runs/post_route_fourth_pass.rst, run D).
+trim_balance_pads [expr {2.7 - 0.1}] $setup_margin 0.15 0
 trim_launch_pads 0.3 $::trim_earliest
 step_done "clock trim"
 
