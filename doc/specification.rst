@@ -296,11 +296,20 @@ The extraction uses the kit's nominal rules, with every capacitance 12% higher a
      - none
      - judged on the extraction itself, not on an estimate
 
+Before any repair, the tree's balance pads are judged on the extraction (flow/clock_trim.tcl), since the balance placed them on placement estimates.
+A pad above a sink that arrives later than 2.6 ns at the slow corner, 100 ps inside the insertion limit, is taken out, deepest first, where the paths into the registers below it keep their setup slack; a path that met setup may go to -150 ps, which the setup sizing then owes it.
+A pad on the launch clock path of a path with less than 0.3 ns of setup slack, the headroom that the ECO's period takes, is taken out where the worse of setup into and out of its registers gains.
+No sink may come earlier than the tree's earliest sink before the trim, so that the skew does not grow, and ``axil_clk`` loses root delay cells while its sinks are late and its mean arrival stays within 50 ps below ``core_clk``'s.
+The hold that this costs is repaired by the steps that follow.
+
 Every net that breaks the slew or capacitance limit on the extraction is given a strong buffer (sg13g2_buf_16) at its driver.
+Where a strong buffer drives it already, its wire is what is slow, and the loads that break the limit get a repeater (sg13g2_buf_8) half way between the driver and their centre (flow/repeaters.tcl).
 The placement-based slew repair (repair_design) is not run on the routed database: it judged nets on estimates that the extraction does not bear out, and its buffers in the dense corner beside bank 4 kept the reroute from converging (runs/post_route_third_pass.rst).
-The post-route stage then extracts its reroute in a second pass and repeats the buffering and the hold repair on it, because rerouted nets are known only once extracted.
+The post-route stage then extracts its reroute in a second pass and repeats the buffering, the setup sizing and the hold repair on it, because rerouted nets are known only once extracted: the first pass's sizing is judged on the wires of the old cells, and its reroute lengthened the nets of the worst paths (runs/post_route_third_pass.rst).
 New and resized cells are legalized with two free sites on each side (flow/padding.tcl), so that the router reaches their pins.
 The leaf delays that mend skew-caused hold are refused where the leaf's registers would see the clock later than 2.65 ns at the slow corner, 50 ps inside the insertion limit.
+
+An ECO round keeps the tree's topology and sizes clock buffers instead (flow/clock_skew.tcl): a pad on the launch clock path of a failing endpoint becomes stronger and the last buffer before its capture weaker, where the worse of setup into and out of the registers below gains, hold into them keeps its margin, no sink arrives after 2.65 ns or before the tree's earliest sink, and the slew at the clock pins stays within 150 ps at every corner, the slow one included.
 
 The base keeps no setup margin beyond these for the ECO.
 At 7.27 ns the repaired base misses by 1.097 ns at 190 endpoints (runs/closure_routed.rst), which a repair limited to 3% of the instances cannot be expected to recover, so the headroom has to come from the base's placement and tree.

@@ -13,8 +13,12 @@
 # out of the registers below the buffer improves by 5 ps, hold into them keeps HOLD_MARGIN (or
 # what it had, where that is lower), no sink below it arrives after INSERTION_LIMIT at the
 # slow corner or before EARLIEST, and the slew at the pins that it drives stays within
-# MAX_CLOCK_SLEW at every corner (or what it was, where that is higher). Returns the number of
-# buffers resized.
+# MAX_CLOCK_SLEW at every corner (or what it was, where that is higher). A buffer whose input or
+# output net spans more than MAX_SPAN um (half the perimeter of its pins' box) is left alone:
+# a resized cell's nets are routed again, and in the post-route run that took balance pads
+# out, a clock net of 960 um routed again around the dense corner beside bank 4 doubled its
+# capacitance and put two gated branches 0.5 ns later (runs/post_route_fourth_pass.rst, run
+# D). Returns the number of buffers resized.
 
 # The largest slew at the pins that a clock buffer drives, in ns, over the corners.
 proc skew_clock_slew {inst} {
@@ -27,6 +31,24 @@ proc skew_clock_slew {inst} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     return $worst
+}
+
+# Half the perimeter of the box around a net's pins, in um.
+proc skew_net_span {net} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} {
+        return 0.0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $units}
 }
 
 proc skew_hold_into {pins} {
@@ -68,8 +90,9 @@ proc skew_path_buffers {end} {
     list $pads $capture
 }
 
-proc size_clock_buffers_for_setup {hold_margin insertion_limit earliest max_clock_slew} {
+proc size_clock_buffers_for_setup {hold_margin insertion_limit earliest max_clock_slew max_span} {
     set block [ord::get_db_block]
+    set long_nets 0
     set launch {}
     set capture {}
     foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
@@ -88,6 +111,11 @@ proc size_clock_buffers_for_setup {hold_margin insertion_limit earliest max_cloc
         foreach name $names {
             set inst [$block findInst $name]
             set original [[$inst getMaster] getName]
+            set span [expr {max([skew_net_span [[$inst findITerm A] getNet]], [skew_net_span [[$inst findITerm X] getNet]])}]
+            if {$span > $max_span} {
+                incr long_nets
+                continue
+            }
             set sinks [trim_sinks [[$inst findITerm X] getNet]]
             set before [expr {min([trim_worst_setup $sinks], [trim_worst_setup_from $sinks])}]
             set hold_before [skew_hold_into $sinks]
@@ -118,6 +146,6 @@ proc size_clock_buffers_for_setup {hold_margin insertion_limit earliest max_cloc
             }
         }
     }
-    puts "clock sizing: [dict size $launch] launch pads and [dict size $capture] capture buffers on failing paths, $resized resized"
+    puts "clock sizing: [dict size $launch] launch pads and [dict size $capture] capture buffers on failing paths, $long_nets left on nets longer than $max_span um, $resized resized"
     return $resized
 }

@@ -61,10 +61,11 @@ step_done "slew and capacitance"
 # capture weaker, where setup around the registers below gains and hold into them, the
 # insertion limit (2.7 ns less 50 ps, as in flow/post_route.tcl) and the tree's earliest
 # arrival hold (flow/clock_skew.tcl), as does the specification's clock-pin slew of 150 ps,
-# judged at every corner, the slow one included. Sizes only: the tree's topology stays.
+# judged at every corner, the slow one included. Only buffers whose nets span at most 300 um
+# are tried, so that no long clock net is routed again. Sizes only: the tree's topology stays.
 set arrivals [clock_sink_arrivals core_clk slow]
 lassign [trim_arrival_range $arrivals core_clk] core_early core_late
-size_clock_buffers_for_setup $hold_margin [expr {2.7 - 0.05}] $core_early 0.15
+size_clock_buffers_for_setup $hold_margin [expr {2.7 - 0.05}] $core_early 0.15 300
 step_done "clock buffer sizes"
 
 # SETUP
