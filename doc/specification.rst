@@ -296,10 +296,10 @@ The extraction uses the kit's nominal rules, with every capacitance 12% higher a
      - none
      - judged on the extraction itself, not on an estimate
 
-Before any repair, the tree's balance pads are judged on the extraction (flow/clock_trim.tcl), since the balance placed them on placement estimates.
-A pad above a sink that arrives later than 2.6 ns at the slow corner, 100 ps inside the insertion limit, is taken out, deepest first, where the paths into the registers below it keep their setup slack; a path that met setup may go to -150 ps, which the setup sizing then owes it.
-A pad on the launch clock path of a path with less than 0.3 ns of setup slack, the headroom that the ECO's period takes, is taken out where the worse of setup into and out of its registers gains.
-No sink may come earlier than the tree's earliest sink before the trim, so that the skew does not grow, and ``axil_clk`` loses root delay cells while its sinks are late and its mean arrival stays within 50 ps below ``core_clk``'s.
+Before any repair, the tree's balance pads, which the balance placed on placement estimates, are judged on the extraction (flow/clock_trim.tcl).
+A pad on the launch clock path of a path with less than 0.3 ns of setup slack, the headroom that the ECO's period takes, is taken out where the worse of setup into and out of its registers gains and no sink comes earlier than the tree's earliest sink before the trim, so that the skew does not grow.
+``axil_clk`` loses root delay cells while its sinks arrive after 2.6 ns and its mean arrival stays within 50 ps below ``core_clk``'s.
+Pads above late ``core_clk`` sinks are left in place: taking them out brings most late sinks before 2.85 ns, but the router then routes the merged clock nets again from scratch, and one of them went round the dense corner beside bank 4 and put two gated branches at 3.5 ns (runs/post_route_fourth_pass.rst, run D).
 The hold that this costs is repaired by the steps that follow.
 
 Every net that breaks the slew or capacitance limit on the extraction is given a strong buffer (sg13g2_buf_16) at its driver.
@@ -309,7 +309,7 @@ The post-route stage then extracts its reroute in a second pass and repeats the 
 New and resized cells are legalized with two free sites on each side (flow/padding.tcl), so that the router reaches their pins.
 The leaf delays that mend skew-caused hold are refused where the leaf's registers would see the clock later than 2.65 ns at the slow corner, 50 ps inside the insertion limit.
 
-An ECO round keeps the tree's topology and sizes clock buffers instead (flow/clock_skew.tcl): a pad on the launch clock path of a failing endpoint becomes stronger and the last buffer before its capture weaker, where the worse of setup into and out of the registers below gains, hold into them keeps its margin, no sink arrives after 2.65 ns or before the tree's earliest sink, and the slew at the clock pins stays within 150 ps at every corner, the slow one included.
+An ECO round keeps the tree's topology and sizes clock buffers instead (flow/clock_skew.tcl): a pad on the launch clock path of a failing endpoint becomes stronger and the last buffer before its capture weaker, where the worse of setup into and out of the registers below gains, hold into them keeps its margin, no sink arrives after 2.65 ns or before the tree's earliest sink, the slew at the clock pins stays within 150 ps at every corner, the slow one included, and neither of the buffer's nets spans more than 300 um, since a resized cell's nets are routed again.
 
 The base keeps no setup margin beyond these for the ECO.
 At 7.27 ns the repaired base misses by 1.097 ns at 190 endpoints (runs/closure_routed.rst), which a repair limited to 3% of the instances cannot be expected to recover, so the headroom has to come from the base's placement and tree.
