@@ -428,6 +428,26 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 0 router violations
      -
      - post_route_third_pass.rst
+   * - post-route repair D, third pass's routed database (03c7b82): pads above late sinks taken out
+     - stopped in its second pass
+     -
+     -
+     -
+     - -0.597 (slow), -0.605 (typical), -0.572 (fast), first-pass extraction
+     - 0
+     - 0 router violations after the first reroute
+     -
+     - post_route_fourth_pass.rst
+   * - post-route repair E, third pass's routed database (0bcc30e); final.odb
+     - post-route repair, two passes; GDS
+     - -0.105 (flow extraction)
+     - -0.405, -16.515, 149 (flow extraction)
+     - -0.209
+     - +0.034 (fast), +0.095 (typical), +0.129 (slow)
+     - 0
+     - 0 router violations
+     -
+     - post_route_fourth_pass.rst
    * - flow checks on bad inputs
      - each stops where intended
      -

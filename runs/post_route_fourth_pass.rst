@@ -1,0 +1,243 @@
+Post-route repair, fourth pass: the clock pads judged on the extraction, repeaters, setup in the second pass
+=========================================================================================================
+
+The repaired base of runs/post_route_third_pass.rst left three classes open: setup at 9 endpoints (-0.522 ns), slew at 11 pins on nets that a strong buffer already drove, and the clock tree (latest sink 2.999 ns, skew 0.687 ns).
+This record covers the post-route runs on the same routed database (build/flow/route.odb: the third full pass, flow of fe21d6c, RTL of c31a817) with the changes of commits 03c7b82 and 0bcc30e, the ECO rounds on the result, and their sign-off.
+Each post-route run is the Makefile's stage command (``DRT_END_ITER=20 DRT_ANTENNA_END_ITER=10 openroad -exit -no_init -threads 12 flow/post_route.tcl``) with ``FLOW_DIR`` set to a folder of its own that holds a link to route.odb, so that the databases of earlier runs stay.
+A clean clone of the repository rebuilt every stage from synthesis to the clock tree's global-route repair in the same hours, and each of its databases (synthesis netlist, floorplan, grid, placement, scan stitch, tree, repair) was byte-identical to the one that these runs start from.
+Figures of the flow's own extraction are estimates against the sign-off's.
+
+What was read before the runs
+-----------------------------
+
+Three reads on the third pass's databases decided the changes (scratch scripts, not kept).
+
+The slew misses.
+Every one of the 11 slow-corner pins sits on a net that the post-route repair had already given an ``sg13g2_buf_16`` at its driver, and every such net runs 400 to 1,000 um from that buffer to the loads that miss:
+
+.. code-block:: text
+
+   net                        driver (um)        missing load (um)            slew (ns)
+   post_route_slew_7_net      1179.4, 1341.9     place42175/A 1632.5, 771.1   1.98
+   post_route_slew_8_net      1237.4, 1232.3     place42256/A 1621.4, 756.0   1.32
+   post_route_slew_108_net    1563.4, 1062.2     _122715_/B_N 1549.9, 623.7   1.30 (and 4 diodes, place53675)
+   post_route_slew_3_net      1621.4,  699.3     _244104_/B1  1572.0, 1069.7  1.22
+   post_route_slew_48_net     1587.8,  691.7     _244126_/B1  1582.6, 1081.1  1.15
+   post_route_slew_76_net     1527.8,  733.3     _244215_/A_N 1535.0, 1069.7  1.07
+
+The repair puts the strong buffer at the driver, so a net whose wire alone is too slow stays slow; a repeater half way to the missing loads halves the wire that each driver sees (flow/repeaters.tcl).
+
+The clock sinks, with the sign-off's slow SPEF on the base's final database:
+
+.. code-block:: text
+
+   core_clk arrivals   2.30-2.35  242   2.40  1646   2.50  1978   2.60  488   2.70  277   2.80  52   2.95  8
+                       2.35       827   2.45  2059   2.55  1719   2.65  288   2.75  129   2.85  16
+   axil_clk arrivals   2.75  5    2.80  69
+
+482 core_clk sinks arrive after 2.7 ns, and nearly every late one sits below a balance pad (``clock_pad_*``, sg13g2_buf_4) that the balance placed on the placement estimate; axil_clk is 0.3 ns past core_clk's mean, behind its root delay cells.
+
+The worst paths at 7.27 ns, on ECO round 2's database: all 27 failing endpoints start at slot-generator registers whose clock passes balance pads (``clock_pad_138``, or the chain ``clock_pad_0``, ``clock_pad_47``, ``clock_pad_336``), while the step clock gates, ``entry_free`` and the resolver's queue counts that they end at have none.
+The step gate path of ``g_slot[7]`` launches at 2.486 ns behind the gated offer clock and is captured at the gate's own clock pin at 1.609 ns, 0.88 ns of skew against it, through 24 levels of logic.
+Resizing on that database, with its extraction:
+
+.. code-block:: text
+
+   change                                   WNS (ns)   TNS (ns)   fast hold (ns)
+   none                                     -0.236     -2.182     0.038
+   clock_pad_138 as sg13g2_buf_8            -0.218     -1.744     0.038
+   clock_pad_138 as sg13g2_buf_16           -0.218     -1.702     0.038
+   clkbuf_leaf_67 (capture) as sg13g2_buf_4 -0.227     -1.795     0.038
+   clkbuf_leaf_67 as sg13g2_buf_2           -0.227     -1.607     0.010
+   the ECO's clock sizing step (73 cells)   -0.165     -0.671     0.038
+
+The last line is flow/clock_skew.tcl on that database before its slew and net-length guards were added.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow
+     - what it showed
+   * - D: pads above late sinks and on launch paths taken out, repeaters, setup in the second pass
+     - 03c7b82 (a first start stopped in the skew-caused hold step with a garbled command name, after pads had been deleted and created again in the session; the trim now bypasses a pad while it is judged)
+     - the reroute took a trimmed clock net around the dense corner; stopped in its second pass; see below
+   * - E: the same without the pads above late sinks
+     - 0bcc30e
+     - see below
+
+Run D
+-----
+
+.. code-block:: text
+
+   route before repair (flow extraction)   setup -0.673 ns (79 endpoints), hold -0.080 ns fast, 922 slew pins slow
+   clock trim, pads above sinks later      66 removed, 13 kept for setup; 2 axil_clk root delays removed
+     than 2.6 ns                           core_clk 2.308 to 2.753 ns, axil_clk 2.530 to 2.559 ns (estimate before the reroute)
+   clock trim, launch paths                clock_pad_200 removed (6 sinks; -0.562 ns to -0.398 ns on the paths it launched);
+                                           8 kept, 4 of them because sinks below would come earlier than 2.308 ns
+   skew-caused hold                        29 leaves: 14 sg13g2_buf_2, 14 sg13g2_dlygate4sd1_1, 1 no room
+   hold repair                             111 buffers
+   extracted slew and capacitance          168 nets, 168 sg13g2_buf_16; no repeater (no strong net missed yet)
+   setup sizing                            93 endpoints: 40 resized, 17 pin swaps
+   reroute                                 2,420 instances changed, 2,878 nets
+   detailed route                          16,472 / 2,366 / 1,869 / 107 / 11 / 0, 1,567 s
+   antennas                                24 nets, 41 diodes, then 0; 2,074 s
+   first-pass extraction                   hold -0.597 ns slow (51), -0.605 ns typical (61), -0.572 ns fast (83)
+                                           slew 43 pins slow, 10 typical, 3 fast
+
+The hold misses of the first pass were all scan paths (SCD) into the registers of two gated pairing branches, ``g_lane[3].g_entry[4].g_half[1]`` and ``g_lane[3].g_entry[8].g_half[1]``, whose clock now arrived at 3.47 ns:
+
+.. code-block:: text
+
+   clkbuf_4_14__f_core_clk_tap/X   fanout 7, 0.772 pF   1.774 ns
+   u_gather.g_lane[3].g_entry[4].g_half[1].u_gate.u_cell/GCLK          +1.317   3.091 ns
+
+Before the trim, that net (``clknet_4_14__leaf_core_clk_tap``, driver at 1550, 964 um) fed the entry[4] gate at 1880, 677 um and, through ``clock_pad_218`` at 1609, 669 um, the entry[8] gate beside it; with the pad out its loads sit in the same places, but the reroute of the whole net, which runs past the dense corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um), doubled its capacitance from 0.381 to 0.772 pF.
+Everywhere else the trim did what it was meant to: on the same extraction the core_clk sinks spread from 2.30 to 2.85 ns, with 52 above 2.75 ns against 205 on the base, and axil_clk arrived between 2.50 and 2.60 ns.
+The 64 late registers put the latest sink at 3.6 ns, past the base's 2.999 ns, so run D was stopped in its second pass (whose hold repair had added 244 buffers for these misses) and the pads above late sinks are no longer taken out (0bcc30e).
+A trimmed pad's loads join a net that the router then routes again from scratch, and no check before the reroute can tell where it will go round a crowded region; the clock class stays open (signoff/pending) with this as its fourth attempt.
+
+Run E
+-----
+
+Run E is what the flow of 0bcc30e gives; its database became build/flow/post_route.odb, final.odb and final.gds (``make -o build/flow/post_route.odb build/flow/final.gds``).
+It ran beside run D for its first ten minutes and beside a clean clone's detailed route for its first half hour, which slows a run but does not change it.
+
+.. code-block:: text
+
+   route before repair (flow extraction)   setup -0.673 ns (79 endpoints), hold -0.080 ns fast, 922 slew pins slow
+   clock trim                              2 axil_clk root delays removed (axil_clk 2.530 to 2.559 ns, estimate)
+                                           launch paths: clock_pad_212 removed (25 sinks; -0.673 to -0.492 ns on the
+                                           paths it launched), clock_pad_200 (6 sinks; -0.551 to -0.388 ns), 8 kept
+   skew-caused hold                        50 leaves: 22 delayed (sg13g2_buf_2), 25 no room, 3 already late
+   hold repair                             153 buffers
+   extracted slew and capacitance          168 nets, 168 sg13g2_buf_16; no repeater
+   setup sizing                            88 endpoints: 38 resized, 17 pin swaps
+   reroute                                 2,353 instances changed, 2,944 nets
+   detailed route                          16,097 / 2,312 / 1,813 / 98 / 1 / 0, 1,876 s
+   antennas                                26 diodes, then 0; 1,517 s
+   first-pass extraction                   hold +0.125 slow, +0.095 typical, -0.025 fast (1 endpoint);
+                                           slew 61 pins slow, 6 typical, 6 fast
+
+   second pass, on the first pass's extraction
+   extracted violators                     8 nets: 7 sg13g2_buf_16 at the driver, 1 repeater
+                                           (post_route_slew_16_net, 6 loads 286 um from its driver)
+   setup sizing                            17 endpoints: 4 resized, 12 pin swaps
+   hold repair                             18 buffers
+   reroute                                 202 instances changed, 261 nets; 1,444 / 184 / 123 / 0, 539 s
+   antennas                                0 after the repair; 1,284 s
+
+   after repair (flow extraction, 7.58 ns):
+   slow setup  WNS  -0.105 ns  TNS   -0.209 ns      5 failing endpoints
+   slow hold   WNS   0.129 ns  failing: none
+   slow slew 2 pins, capacitance 0 pins over the limit
+   typ  setup  WNS   1.875 ns  TNS    0.000 ns      0 failing endpoints
+   typ  hold   WNS   0.095 ns  failing: none
+   typ  slew 0 pins, capacitance 0 pins over the limit
+   fast setup  WNS   2.525 ns  TNS    0.000 ns      0 failing endpoints
+   fast hold   WNS   0.034 ns  failing: none
+   fast slew 0 pins, capacitance 0 pins over the limit
+   at 7.27 ns:
+   slow setup  WNS  -0.405 ns  TNS  -16.515 ns    149 failing endpoints
+
+The five setup misses at 7.58 ns:
+
+.. code-block:: text
+
+   u_slots.g_slot[7].u_step_gate.u_cell/GATE                -0.105
+   u_slots.g_slot[3].u_step_gate.u_cell/GATE                -0.075
+   u_resolver.g_queue[5].write_count[2]$_DFF_PN0_/D         -0.015
+   u_slots.entry_free[6]$_DFF_PN1_/D                        -0.008
+   u_resolver.g_queue[5].write_count[0]$_DFF_PN0_/D         -0.006
+
+Against run C: the lane register behind the dense corner (-0.522 ns) is gone, the worst is the step gate class at -0.105 ns (-0.107 ns in run C), and the base's headroom at 7.27 ns is -0.405 ns at 149 endpoints, against -0.822 ns at 155.
+The second pass's sizing found little left to size (4 cells for 17 endpoints): on these paths sizing is spent, and what is left is the skew of the step gate class, which launches behind the gated offer clock and is captured at the gate's own clock pin.
+The slew misses fell from 11 to 2 pins (1.02 ns each, ``place42008/A`` and ``_233328_/Y``), and the first pass's hold miss at the fast corner was mended by the second.
+In both passes the antenna step ran the detailed router twice more after the check had found no violation, since ``repair_antennas`` returned true with nothing to insert; flow/routed.tcl is an input of the route stage, so the loop is left as it is (about 10 minutes a pass).
+
+ECO round 1 on run E's database
+-------------------------------
+
+``make -o build/flow/final.gds build/flow/eco_round1.odb`` (flow/eco_round.tcl of 27be8b9, eight threads) at 7.27 ns:
+
+.. code-block:: text
+
+   before (flow extraction)    setup -0.405 ns, TNS -16.515 ns, 149 endpoints; hold met; slew 2 pins slow
+   extracted violators         1 net, 1 sg13g2_buf_16; no repeater
+   clock buffer sizes          5 launch pads and 84 capture buffers on failing paths; 24 left on nets over 300 um;
+                               56 resized (clock_pad_336 to sg13g2_buf_8; 53 leaf and gated-subtree buffers to
+                               sg13g2_buf_4, 2 to sg13g2_buf_8)
+   setup by sizing             163 endpoints: 49 upsized, 50 pin swaps (estimate +0.029 ns, 1 endpoint)
+   hold                        2 buffers
+   legalization and reroute    317 instances changed, 392 nets rerouted
+   detailed route              2,014 / 236 / 117 / 5 / 5 / 0, 858 s; antennas 0, 58 s
+   after (flow extraction):
+   slow setup  WNS  -0.260 ns  TNS   -1.909 ns     32 failing endpoints
+   slow hold   WNS   0.131 ns  failing: none
+   slow slew 2 pins, capacitance 0 pins over the limit
+   typ  hold   WNS   0.095 ns  failing: none
+   fast hold   WNS   0.030 ns  failing: none
+
+The worst endpoints left are the slots' step clock gates (``g_slot[7]`` -0.260 ns, ``g_slot[3]`` -0.231 ns, ``g_slot[11]`` -0.155 ns), then resolver queue counts and ``entry_free`` at -0.06 to -0.09 ns.
+As in the third pass, the sizing step's estimate (+0.029 ns) is far from what the extraction after the reroute gives: the cells are sized on the wires of the old cells.
+The capture buffers made weaker are leaves of ungated registers and the gated subtrees of resolver queue entries; no buffer on the step gates' clock paths was resized, and the log does not say which guard left them.
+
+Base sign-off of run E
+----------------------
+
+``signoff run signoff/xeng.toml --record -j 6 --out build/signoff/xeng``, the command of ``make signoff-base`` at another parallelism, on final.odb and final.gds of run E; runs/signoff.csv holds its figures.
+
+.. code-block:: text
+
+   SIGNOFF OPEN xeng (not signed off): 27 passed; open: slack, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+   fail setup/func/slow_1p08V_125C: -0.10452 ns (at least 0), u_slots.g_generator[1].double_q$_DFF_P_/Q
+        to u_slots.g_slot[7].u_step_gate.u_cell/GATE; 5 of 20249 endpoints miss, by 0.2088 ns in all
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst place42008/A 1.015 ns (at most 1), _233328_/Y 1.015 ns
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_bank[0].u_bank.u_sram.u_macro/B_DOUT[28] 64.77 fF (at most 64)
+   (the same slew and capacitance pins in the shift mode)
+   PASS  routing, drc, lvs, antenna, ir, equiv, rtl, gatesim, mutants, coverage, bench, crossings, clocks, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run C (runs/post_route_third_pass.rst)
+     - run E
+   * - setup, slow
+     - -0.522 ns, 9 endpoints, TNS -0.780 ns
+     - -0.105 ns, 5 endpoints, TNS -0.209 ns
+   * - hold, fast / typical / slow
+     - +0.040 / +0.095 / +0.126 ns
+     - +0.034 / +0.095 / +0.129 ns
+   * - slew over 1 ns, slow
+     - 11 pins, worst 1.982 ns
+     - 2 pins, 1.015 ns
+   * - capacitance
+     - 1 pin (64.71 fF against 64 fF)
+     - the same pin, 64.77 fF
+   * - setup at 7.27 ns (flow extraction)
+     - -0.822 ns, 155 endpoints
+     - -0.405 ns, 149 endpoints
+   * - clock mean arrival, slow; skew (sign-off)
+     - core 2.389 ns, axil 2.680 ns; 0.654 ns
+     - core 2.389 ns, axil 2.428 ns; 0.649 ns
+   * - clock check (own, sign-off SPEF)
+     - core_clk 2.311 to 2.999 ns, skew 0.687 ns; axil_clk 2.796 to 2.826 ns
+     - core_clk 2.307 to 2.989 ns, skew 0.682 ns; axil_clk 2.532 to 2.562 ns
+   * - power on the workload, typical (estimate)
+     - 107.8 mW
+     - 107.8 mW
+   * - static IR drop
+     - 0.102%
+     - 0.101% (1.217 mV)
+   * - utilisation, placed cells
+     - 61.1%, 96,993
+     - 61.1%, 96,978
+
+The clock check fails on core_clk as before: the latest sink is still the gated pairing register behind ``clock_pad_218`` (runs/post_route_third_pass.rst, The latest clock sink), which run E leaves in place; axil_clk now meets the insertion limit.
+The capacitance pin is an SRAM data output whose own Liberty limit is 64 fF; the flow's own extraction reads it within the limit (no capacitance pin over in the report after repair), so the post-route stage does not buffer it, while the sign-off's extraction reads it 0.77 fF over.
