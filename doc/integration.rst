@@ -43,15 +43,15 @@ The block's insertion delay, measured from each clock pin on the extracted slow-
      - base, slow corner
      - ECO revision
    * - ``core_clk``, 9,729 sinks with 17 SRAM clock pins
-     - 2.311 to 2.999 ns, skew 0.687 ns
-     - 2.311 to 3.000 ns, skew 0.689 ns
+     - 2.307 to 2.989 ns, skew 0.682 ns
+     - ECO_CORE
    * - ``axil_clk``, 74 sinks
-     - 2.796 to 2.826 ns, skew 0.030 ns
-     - 2.797 to 2.827 ns, skew 0.030 ns
+     - 2.532 to 2.562 ns, skew 0.030 ns
+     - ECO_AXIL
 
-The base figures come from the base's final database and the SPEF of its recorded sign-off run, the ECO figures from ECO round 1 and the SPEF of its sign-off run (runs/post_route_third_pass.rst).
-The base's sign-off gives mean arrivals of 2.389 ns (``core_clk``) and 2.680 ns (``axil_clk``) at the slow corner.
-ECO round 1 left the tree as it was, so its insertion is the base's within a picosecond.
+The base figures come from the base's final database and the SPEF of its recorded sign-off run, the ECO figures from ECO round 1 and the SPEF of its sign-off run (runs/post_route_fourth_pass.rst).
+The base's sign-off gives mean arrivals of 2.389 ns (``core_clk``) and 2.428 ns (``axil_clk``) at the slow corner.
+ECO round 1 keeps the tree's topology but resized 56 of its buffers for setup (55 leaf and gated-subtree buffers made weaker, one balance pad stronger), so some registers see the clock later than in the base.
 
 The specification's limits are 2.7 ns of insertion and 0.6 ns of skew.
 
@@ -124,11 +124,11 @@ Power
      - base
      - run
    * - power on the workload bench, typical corner
-     - base 107.8 mW (clock 33.1 mW, SRAMs 10.5 mW), ECO revision 112.4 mW; estimates from zero-delay activity
-     - sign-off power checks of both levels, runs/post_route_third_pass.rst
+     - base 107.8 mW (clock 33.1 mW, SRAMs 10.5 mW), ECO revision ECO_POWER; estimates from zero-delay activity
+     - sign-off power checks of both levels, runs/post_route_fourth_pass.rst
    * - static IR drop inside the block
-     - base 0.102% (1.219 mV), ECO revision 0.106% (1.272 mV), of the 3% per rail
-     - sign-off ir checks of both levels, runs/post_route_third_pass.rst
+     - base 0.101% (1.217 mV), ECO revision ECO_IR, of the 3% per rail
+     - sign-off ir checks of both levels, runs/post_route_fourth_pass.rst
 
 The block's share is measured from its own TopMetal1 pins.
 The chip's own grid drop adds to it, so the chip grid must keep its part within what remains of the 3% per rail.
@@ -194,12 +194,12 @@ Neither revision is signed off. signoff/pending lists every open item with its f
    * - item
      - figure
    * - setup, base at 7.58 ns
-     - -0.522 ns at 9 endpoints, all inside the block (a lane register fed through the corner beside bank 4, the slots' step clock gates, resolver queue counts)
+     - -0.105 ns at 5 endpoints, all inside the block (the slots' step clock gates, resolver queue counts, one entry_free register)
    * - setup, ECO revision at 7.27 ns
-     - -0.275 ns at 29 endpoints, all inside the block, after one ECO round; a second round gave -0.236 ns and is not part of the revision
+     - ECO_SETUP_INT, all inside the block, after one ECO round; a second round gave -0.380 ns and is not part of the revision
    * - hold
      - met at every corner in both revisions
    * - slew and capacitance
-     - base 11 pins and ECO 12 pins over 1 ns at the slow corner, all inside the block; one SRAM output 0.7 fF over its 64 fF limit
+     - base 2 pins at 1.015 ns at the slow corner, ECO_SLEW_INT, all inside the block; one SRAM output 0.77 fF over its 64 fF limit
    * - clock insertion and skew
-     - 2.999 ns ``core_clk`` (3.000 ns ECO), 2.826 ns ``axil_clk``, against 2.7 ns; ``core_clk`` skew 0.687 ns against 0.6 ns
+     - ``core_clk`` 2.989 ns in the base (ECO_LATE_INT in the ECO revision) against 2.7 ns; skew 0.682 ns (ECO_SKEW_INT) against 0.6 ns; ``axil_clk`` within both limits

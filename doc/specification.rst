@@ -312,4 +312,4 @@ The leaf delays that mend skew-caused hold are refused where the leaf's register
 An ECO round keeps the tree's topology and sizes clock buffers instead (flow/clock_skew.tcl): a pad on the launch clock path of a failing endpoint becomes stronger and the last buffer before its capture weaker, where the worse of setup into and out of the registers below gains, hold into them keeps its margin, no sink arrives after 2.65 ns or before the tree's earliest sink, the slew at the clock pins stays within 150 ps at every corner, the slow one included, and neither of the buffer's nets spans more than 300 um, since a resized cell's nets are routed again.
 
 The base keeps no setup margin beyond these for the ECO.
-At 7.27 ns the repaired base misses by 1.097 ns at 190 endpoints (runs/closure_routed.rst), which a repair limited to 3% of the instances cannot be expected to recover, so the headroom has to come from the base's placement and tree.
+At 7.27 ns the repaired base misses by 0.405 ns at 149 endpoints (runs/post_route_fourth_pass.rst, run E), and one ECO round recovers it to -0.260 ns at 32; what is left is the step gate class, whose skew the ECO's sizes cannot change much, so the remaining headroom has to come from the base's placement and tree.

@@ -448,6 +448,26 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 0 router violations
      -
      - post_route_fourth_pass.rst
+   * - ECO round 1 on run E's final.odb (27be8b9)
+     - rerouted and extracted, 7.27 ns
+     - -0.260 (at 7.27, flow extraction)
+     - -0.260, -1.909, 32
+     - -1.909
+     - +0.030 (fast)
+     - 0
+     - 0 router violations
+     -
+     - post_route_fourth_pass.rst
+   * - ECO round 2 on round 1 (27be8b9), not taken
+     - rerouted and extracted, 7.27 ns
+     - -0.380 (at 7.27, flow extraction)
+     - -0.380, -2.494, 34
+     - -2.494
+     - +0.050 (fast)
+     - 0
+     - 0 router violations
+     -
+     - post_route_fourth_pass.rst
    * - flow checks on bad inputs
      - each stops where intended
      -

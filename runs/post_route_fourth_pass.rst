@@ -241,3 +241,60 @@ Base sign-off of run E
 
 The clock check fails on core_clk as before: the latest sink is still the gated pairing register behind ``clock_pad_218`` (runs/post_route_third_pass.rst, The latest clock sink), which run E leaves in place; axil_clk now meets the insertion limit.
 The capacitance pin is an SRAM data output whose own Liberty limit is 64 fF; the flow's own extraction reads it within the limit (no capacitance pin over in the report after repair), so the post-route stage does not buffer it, while the sign-off's extraction reads it 0.77 fF over.
+
+ECO round 2
+-----------
+
+Round 2 ran on round 1's database (``make -o build/flow/final.gds -o build/flow/eco_round1.odb build/flow/eco_round2.odb``):
+
+.. code-block:: text
+
+   extracted violators     1 net, 1 buffered
+   clock buffer sizes      5 launch pads and 20 capture buffers on failing paths, 12 left on nets over 300 um, 0 resized
+   setup by sizing         7 upsized, 31 pin swaps; hold 1 buffer
+   reroute                 82 instances changed, 128 nets; 3,096 nets on SRAM pins and ports routed again along
+                           their guides before the detailed route (flow/routed.tcl)
+   detailed route          1,282 / 145 / 51 / 0, 786 s; antennas 0, 47 s
+   after (flow extraction):
+   slow setup  WNS  -0.380 ns  TNS   -2.494 ns     34 failing endpoints
+   slow hold   WNS   0.132 ns;  fast hold 0.050 ns
+   slow slew 0 pins, capacitance 0 pins over the limit
+
+The round made setup worse: the step gate of ``g_slot[7]`` went from -0.260 to -0.380 ns, ``g_slot[3]`` from -0.231 to -0.352 ns, and ``entry_free[6]`` from -0.078 to -0.184 ns.
+Its sizing was judged on round 1's extraction and the reroute of the sized cells' nets took back more than it gave, as in round 2 of the third pass (-0.275 to -0.236 ns there).
+Round 2 is therefore not part of the ECO revision (``ECO_ROUNDS`` stays 1).
+The step gate class needs a move that the rounds do not have: its launch registers sit behind the gated offer clock and a balance pad, and its capture is the gate's own clock pin, early in the tree.
+
+ECO revision: round 1, its checks and sign-off
+----------------------------------------------
+
+``ECO_ROUNDS`` stays 1. ``make eco-equiv`` (round 1) and ``make check-eco-count``, with the databases held (``-o``):
+
+.. code-block:: text
+
+   eco round 1 equiv: pass
+
+   instances in the frozen database              96987
+   added 3, removed 0, resized 104, moved 71
+   changed in all, each instance once              107       2909
+   changed, percent of frozen                   0.110%     3.000%
+   sequential instances added 0, macros changed 0, clock nets (frozen, ECO) 3283, 3283, changed 0
+   eco_count: passes on build/flow/eco.odb and eco_legal, fails on eco_many_resized eco_added_flop
+   eco_clock_swap eco_macro_moved and a missing database
+
+The 104 resized instances hold the round's 56 clock buffers: the topology of every clock net is unchanged.
+The ECO level's recorded sign-off (``signoff run signoff/xeng_eco.toml --record -j 8 --out build/signoff/xeng_eco``, the command of ``make signoff-eco``), with its pending rows written before the run:
+
+.. code-block:: text
+
+   SIGNOFF OPEN xeng_eco (not signed off): 28 passed; open: slack, electrical;
+   not applicable: rebuilt, levels, faults, record
+   fail setup/func/slow_1p08V_125C: -0.25997 ns, u_slots.offer_valid[2]$_DFF_PN0_/Q to
+        u_slots.g_slot[7].u_step_gate.u_cell/GATE; 27 of 20249 endpoints miss, by 1.701 ns in all
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst _123370_/A 1.022 ns, _123239_/Y 1.022 ns
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; B_DOUT[28] of bank 0, 64.72 fF (at most 64)
+   PASS equiv, frozen (5 of 5), routing, drc, lvs, ir (0.106%, 1.269 mV), power (111.8 mW, estimate),
+        mutants, gatesim, rtl, ...
+   hold +0.030 ns fast; clock skew (sign-off) 0.650 ns; clock-pin slew 59 ps; 96,981 placed cells
+
+The own checks on eco.odb: scan shift passes (9,786 flops) and its two bad inputs fail.

@@ -10,28 +10,28 @@ Its planned size of about 33,000 standard cells was corrected by trial synthesis
 The placement of the closure runs (runs/closure.rst): SRAMs, cell density, the channel fences and the clock trunk.
 
 Two revisions share the pins and the outline: the base at 132 MHz and a timing ECO of it at 137.5 MHz (flow/eco_round.tcl, signoff/xeng_eco.toml).
-Neither is signed off: the base's sign-off is open on setup at 9 endpoints and on slew at 11 pins, the ECO revision (one round so far) on setup and slew, and the clock tree misses its insertion and skew limits in both.
+Neither is signed off. The base's sign-off is open on setup at 5 endpoints (-0.105 ns, the slots' step clock gates and two queue counts) and on 2 slew pins 15 ps over 1 ns and one SRAM output 0.77 fF over its capacitance limit; the ECO revision (one round) is open on setup at 27 endpoints (-0.260 ns), on 2 slew pins and the same SRAM output; the core clock tree misses its insertion and skew limits in both.
 
 ## Targets and results
 
-The base figures come from the recorded whole sign-off run of the base's final database (runs/post_route_third_pass.rst): the routed database of the third full pass (flow of fe21d6c, RTL of c31a817) repaired by the post-route stage of commit a48f43a (6ec48ba differs from it in comments only). The ECO figures come from ECO round 1 on that database, flow of 6ec48ba, and its sign-off run (runs/post_route_third_pass.rst). Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
+The base figures come from the recorded whole sign-off run of the base's final database (runs/post_route_fourth_pass.rst): the routed database of the third full pass (flow of fe21d6c, RTL of c31a817) repaired by the post-route stage of commit 0bcc30e (run E). The ECO figures come from ECO round 1 on that database, flow of 27be8b9, and its recorded sign-off run. A clean clone rebuilt every stage up to the routed database's global-route repair with byte-identical results (runs/post_route_fourth_pass.rst). Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
 
 | target | specification | base, 132 MHz | ECO, 137.5 MHz | run |
 |---|---|---|---|---|
-| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS -0.522 ns, 9 of 20,249 endpoints, TNS -0.780 ns; hold met at every corner (+0.040 ns fast) | after round 1: setup WNS -0.275 ns, 29 of 20,249 endpoints, TNS -2.449 ns; hold met (+0.050 ns fast) | runs/post_route_third_pass.rst |
+| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS -0.105 ns, 5 of 20,249 endpoints, TNS -0.209 ns; hold met at every corner (+0.034 ns fast) | after round 1: setup WNS -0.260 ns, 27 of 20,249 endpoints, TNS -1.701 ns; hold met (+0.030 ns fast) | runs/post_route_fourth_pass.rst |
 | fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | same RTL | doc/testbench.rst |
-| standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 96,993 placed with buffers, ties, tree and diodes | 97,010 placed; 84 instances changed | runs/synthesis_n12.rst, sign-off |
+| standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 96,978 placed with buffers, ties, tree and diodes | 107 instances changed | runs/synthesis_n12.rst, sign-off |
 | die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2; utilization 61.1% after routing | frozen | flow/floorplan.tcl |
-| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.311 to 2.999 ns, axil_clk 2.796 to 2.826 ns (own check, sign-off SPEF) | core_clk 2.311 to 3.000 ns, axil_clk 2.797 to 2.827 ns (own check) | runs/post_route_third_pass.rst |
-| clock skew | at most 0.6 ns | 0.687 ns core_clk, 0.030 ns axil_clk (own check); 0.654 ns (sign-off) | 0.689 ns core_clk (own check); 0.656 ns (sign-off) | runs/post_route_third_pass.rst |
-| slew, capacitance | 1 ns, Liberty limits | 11 pins over 1 ns at the slow corner (worst 1.982 ns), 1 SRAM output over capacitance (64.71 fF against 64 fF) | 12 pins over 1 ns at the slow corner (worst 1.322 ns), the same SRAM output over capacitance (64.72 fF) | runs/post_route_third_pass.rst |
-| routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean, 0 antennas; every port buffered | 0 routing violations, 0 DRC markers, LVS clean | runs/post_route_third_pass.rst |
-| scan shift | all eight chains | pass (9,786 scan flops) | pass (9,786 scan flops) | runs/post_route_third_pass.rst |
+| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.307 to 2.989 ns, axil_clk 2.532 to 2.562 ns (own check, sign-off SPEF) | ECO_INSERTION | runs/post_route_fourth_pass.rst |
+| clock skew | at most 0.6 ns | 0.682 ns core_clk, 0.030 ns axil_clk (own check); 0.649 ns (sign-off) | ECO_SKEW | runs/post_route_fourth_pass.rst |
+| slew, capacitance | 1 ns, Liberty limits | 2 pins at 1.015 ns at the slow corner, 1 SRAM output over capacitance (64.77 fF against 64 fF) | 2 pins at 1.022 ns at the slow corner, the same SRAM output over capacitance (64.72 fF) | runs/post_route_fourth_pass.rst |
+| routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean, 0 antennas; every port buffered | 0 routing violations, 0 DRC markers, LVS clean; frozen items and equivalence pass | runs/post_route_fourth_pass.rst |
+| scan shift | all eight chains | pass (9,786 scan flops) | pass (9,786 scan flops) | runs/post_route_fourth_pass.rst |
 | line and branch coverage | 90% | 100% of lines, 99.3% of branches | same RTL | sign-off coverage check |
 | mutants | 26 of 30 | 26 of 30 (18 of 20 in control logic) | same RTL | sign-off mutants check, doc/testbench.rst |
-| power on the workload | | 107.8 mW (typical corner, estimate) | 112.4 mW (typical corner, estimate) | sign-off power check |
-| static IR drop | 3% per rail | 0.102% (1.219 mV) | 0.106% (1.272 mV) | sign-off ir check |
-| ECO changes | at most 3% of instances, no flop added, each round equivalent | | one round: 84 of 97,002 instances (0.087%), no flop added, equivalent (sign-off equiv) | runs/post_route_third_pass.rst |
+| power on the workload | | 107.8 mW (typical corner, estimate) | 111.8 mW (typical corner, estimate) | sign-off power check |
+| static IR drop | 3% per rail | 0.101% (1.217 mV) | 0.106% (1.269 mV) | sign-off ir check |
+| ECO changes | at most 3% of instances, no flop added, each round equivalent | | one round: 107 of 96,987 instances (0.110%; 56 clock buffers resized), no flop added, equivalent (make eco-equiv and sign-off equiv) | runs/post_route_fourth_pass.rst |
 
 ## RTL freeze
 
@@ -78,13 +78,15 @@ The ECO level's limits file is generated from the locked limits with the 137.5 M
 
 Neither revision is signed off. Every miss of the last sign-off runs stands in `signoff/pending` with its figure and cause, and the main ones are these.
 
-- Base setup misses 7.58 ns by 0.522 ns at 9 endpoints: a lane's word register fed through the dense select corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um), the slots' step clock gates and resolver queue counts. The post-route repair sized these paths before its reroute, which lengthened them. Hold is met at every corner in both revisions.
-- The ECO revision misses 7.27 ns by 0.275 ns at 29 endpoints after one round (84 instances changed, 0.087%). A second round of the same sizing gave -0.236 ns and is not part of the revision; the paths left need buffering or moved cells.
-- 11 pins (ECO 12) break the 1 ns slew limit at the slow corner, on nets that a strong buffer already drives across the same corner, and one SRAM output is 0.7 fF over its 64 fF limit.
-- Clock insertion misses by 0.30 ns (core_clk) and 0.13 ns (axil_clk), and core_clk skew by 0.09 ns. The latest sinks are gated pairing registers behind a balance pad that the tree's placement estimate put in front of a branch it had as early (runs/post_route_third_pass.rst, The latest clock sink).
-- The routed base's corner beside bank 4 is the densest place of the block and the cause of the stalled reroutes of earlier repairs; placement there is the base's next fix.
-- `make signoff` from a clean checkout has not been run: a rebuild to both GDS files takes about six hours before the sign-off starts. The recorded runs ran the same sign-off commands on databases built by the same flow stages (runs/post_route_third_pass.rst says which).
+- Base setup misses 7.58 ns by 0.105 ns at 5 endpoints: the slots' step clock gates of `g_slot[7]` and `g_slot[3]`, then two resolver queue counts and one `entry_free` register by 6 to 15 ps. The gate paths launch at slot-generator registers behind the gated offer clock and a balance pad and are captured at the gate's own clock pin, early in the tree; sizing on both post-route passes' extractions is spent on them. Hold is met at every corner in both revisions.
+- The ECO revision misses 7.27 ns after one round (-0.260 ns at 27 endpoints, TNS -1.701 ns, the same step gate class first). A second round of the same moves made it worse (-0.380 ns) and is not part of the revision; the step gate class needs a move that the rounds do not have.
+- 2 pins break the 1 ns slew limit by 15 ps at the slow corner, and one SRAM output is 0.77 fF over its 64 fF limit, which the flow's own extraction reads within it.
+- Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The latest sinks are gated pairing registers behind a balance pad that the tree's placement estimate put in front of a branch it had as early (runs/post_route_third_pass.rst, The latest clock sink). Taking such pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D); the fix belongs in the base's tree build.
+- The routed base's corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um) is the densest place of the block and the cause of the stalled reroutes and of that detour; placement there is the base's next fix.
+- `make signoff` from a clean checkout has not run to its end: a clean clone rebuilt the stages up to the tree's global-route repair byte for byte, and the rest (about five hours with both sign-offs) is still to run. The recorded runs ran the same stage and sign-off commands on the same databases (runs/post_route_fourth_pass.rst says which).
 - An axil clear that lands just after the core takes a list write turns the write into a read in `xeng_regs`, while the interface note says that an access the core had taken completes (doc/testbench.rst, What is not checked).
 - The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
 - Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
+- In the post-route and ECO stages the antenna loop runs the detailed router twice more after the check has found nothing, about 10 minutes a pass; flow/routed.tcl is an input of the route stage, so it is left as it is.
+- flow/repeaters.tcl reads the slew report in the same way as `buffer_extracted_violators` in flow/routed.tcl (the duplicates check lists the pair); they are not shared for the same reason.
 - Release 1.0 is not declared: no release run from a clean checkout has been recorded.
