@@ -44,10 +44,10 @@ The block's insertion delay, measured from each clock pin on the extracted slow-
      - ECO revision
    * - ``core_clk``, 9,729 sinks with 17 SRAM clock pins
      - 2.307 to 2.989 ns, skew 0.682 ns
-     - ECO_CORE
+     - 2.307 to 2.990 ns, skew 0.682 ns
    * - ``axil_clk``, 74 sinks
      - 2.532 to 2.562 ns, skew 0.030 ns
-     - ECO_AXIL
+     - 2.533 to 2.562 ns, skew 0.030 ns
 
 The base figures come from the base's final database and the SPEF of its recorded sign-off run, the ECO figures from ECO round 1 and the SPEF of its sign-off run (runs/post_route_fourth_pass.rst).
 The base's sign-off gives mean arrivals of 2.389 ns (``core_clk``) and 2.428 ns (``axil_clk``) at the slow corner.
@@ -124,10 +124,10 @@ Power
      - base
      - run
    * - power on the workload bench, typical corner
-     - base 107.8 mW (clock 33.1 mW, SRAMs 10.5 mW), ECO revision ECO_POWER; estimates from zero-delay activity
+     - base 107.8 mW (clock 33.1 mW, SRAMs 10.5 mW), ECO revision 111.8 mW; estimates from zero-delay activity
      - sign-off power checks of both levels, runs/post_route_fourth_pass.rst
    * - static IR drop inside the block
-     - base 0.101% (1.217 mV), ECO revision ECO_IR, of the 3% per rail
+     - base 0.101% (1.217 mV), ECO revision 0.106% (1.269 mV), of the 3% per rail
      - sign-off ir checks of both levels, runs/post_route_fourth_pass.rst
 
 The block's share is measured from its own TopMetal1 pins.
@@ -196,10 +196,10 @@ Neither revision is signed off. signoff/pending lists every open item with its f
    * - setup, base at 7.58 ns
      - -0.105 ns at 5 endpoints, all inside the block (the slots' step clock gates, resolver queue counts, one entry_free register)
    * - setup, ECO revision at 7.27 ns
-     - ECO_SETUP_INT, all inside the block, after one ECO round; a second round gave -0.380 ns and is not part of the revision
+     - -0.260 ns at 27 endpoints, all inside the block, after one ECO round; a second round gave -0.380 ns and is not part of the revision
    * - hold
      - met at every corner in both revisions
    * - slew and capacitance
-     - base 2 pins at 1.015 ns at the slow corner, ECO_SLEW_INT, all inside the block; one SRAM output 0.77 fF over its 64 fF limit
+     - base 2 pins at 1.015 ns at the slow corner, ECO 2 pins at 1.022 ns, all inside the block; one SRAM output 0.77 fF over its 64 fF limit
    * - clock insertion and skew
-     - ``core_clk`` 2.989 ns in the base (ECO_LATE_INT in the ECO revision) against 2.7 ns; skew 0.682 ns (ECO_SKEW_INT) against 0.6 ns; ``axil_clk`` within both limits
+     - ``core_clk`` 2.989 ns in the base (2.990 ns in the ECO revision) against 2.7 ns; skew 0.682 ns (0.682 ns in the ECO revision) against 0.6 ns; ``axil_clk`` within both limits

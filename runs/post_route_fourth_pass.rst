@@ -298,3 +298,5 @@ The ECO level's recorded sign-off (``signoff run signoff/xeng_eco.toml --record 
    hold +0.030 ns fast; clock skew (sign-off) 0.650 ns; clock-pin slew 59 ps; 96,981 placed cells
 
 The own checks on eco.odb: scan shift passes (9,786 flops) and its two bad inputs fail.
+The clock check on eco.odb with the ECO sign-off's slow SPEF gives core_clk 2.307 to 2.990 ns, skew 0.682 ns, and axil_clk 2.533 to 2.562 ns, and fails on core_clk as the base does; its bad input (four delay cells before bank 7's B_CLK) fails too.
+The round's weaker leaf buffers moved no sink past the base's latest one (2.989 to 2.990 ns).

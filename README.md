@@ -22,8 +22,8 @@ The base figures come from the recorded whole sign-off run of the base's final d
 | fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | same RTL | doc/testbench.rst |
 | standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 96,978 placed with buffers, ties, tree and diodes | 107 instances changed | runs/synthesis_n12.rst, sign-off |
 | die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2; utilization 61.1% after routing | frozen | flow/floorplan.tcl |
-| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.307 to 2.989 ns, axil_clk 2.532 to 2.562 ns (own check, sign-off SPEF) | ECO_INSERTION | runs/post_route_fourth_pass.rst |
-| clock skew | at most 0.6 ns | 0.682 ns core_clk, 0.030 ns axil_clk (own check); 0.649 ns (sign-off) | ECO_SKEW | runs/post_route_fourth_pass.rst |
+| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.307 to 2.989 ns, axil_clk 2.532 to 2.562 ns (own check, sign-off SPEF) | core_clk 2.307 to 2.990 ns, axil_clk 2.533 to 2.562 ns (own check) | runs/post_route_fourth_pass.rst |
+| clock skew | at most 0.6 ns | 0.682 ns core_clk, 0.030 ns axil_clk (own check); 0.649 ns (sign-off) | 0.682 ns core_clk (own check); 0.650 ns (sign-off) | runs/post_route_fourth_pass.rst |
 | slew, capacitance | 1 ns, Liberty limits | 2 pins at 1.015 ns at the slow corner, 1 SRAM output over capacitance (64.77 fF against 64 fF) | 2 pins at 1.022 ns at the slow corner, the same SRAM output over capacitance (64.72 fF) | runs/post_route_fourth_pass.rst |
 | routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean, 0 antennas; every port buffered | 0 routing violations, 0 DRC markers, LVS clean; frozen items and equivalence pass | runs/post_route_fourth_pass.rst |
 | scan shift | all eight chains | pass (9,786 scan flops) | pass (9,786 scan flops) | runs/post_route_fourth_pass.rst |
