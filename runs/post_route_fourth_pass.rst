@@ -4,7 +4,7 @@ Post-route repair, fourth pass: the clock pads judged on the extraction, repeate
 The repaired base of runs/post_route_third_pass.rst left three classes open: setup at 9 endpoints (-0.522 ns), slew at 11 pins on nets that a strong buffer already drove, and the clock tree (latest sink 2.999 ns, skew 0.687 ns).
 This record covers the post-route runs on the same routed database (build/flow/route.odb: the third full pass, flow of fe21d6c, RTL of c31a817) with the changes of commits 03c7b82 and 0bcc30e, the ECO rounds on the result, and their sign-off.
 Each post-route run is the Makefile's stage command (``DRT_END_ITER=20 DRT_ANTENNA_END_ITER=10 openroad -exit -no_init -threads 12 flow/post_route.tcl``) with ``FLOW_DIR`` set to a folder of its own that holds a link to route.odb, so that the databases of earlier runs stay.
-A clean clone of the repository rebuilt every stage from synthesis to the clock tree's global-route repair in the same hours, and each of its databases (synthesis netlist, floorplan, grid, placement, scan stitch, tree, repair) was byte-identical to the one that these runs start from.
+A clean clone of the repository (``make signoff-base`` from an empty build folder, checked out at 03c7b82 and moved before its post-route stage to later commits that change only post-route and ECO scripts and documents) rebuilt every stage from synthesis to global routing in the same hours, and each of its databases (synthesis netlist, floorplan, grid, placement, scan stitch, tree, global-route repair, global route) was byte-identical to the one that the routed database of these runs was built from. Its detailed route was paused while runs E and the ECO ran and had not ended when this record was written.
 Figures of the flow's own extraction are estimates against the sign-off's.
 
 What was read before the runs
@@ -300,3 +300,8 @@ The ECO level's recorded sign-off (``signoff run signoff/xeng_eco.toml --record 
 The own checks on eco.odb: scan shift passes (9,786 flops) and its two bad inputs fail.
 The clock check on eco.odb with the ECO sign-off's slow SPEF gives core_clk 2.307 to 2.990 ns, skew 0.682 ns, and axil_clk 2.533 to 2.562 ns, and fails on core_clk as the base does; its bad input (four delay cells before bank 7's B_CLK) fails too.
 The round's weaker leaf buffers moved no sink past the base's latest one (2.989 to 2.990 ns).
+
+Views
+-----
+
+``make views-base views-eco`` with the databases held, then ``cmp`` of the two pin orders and ``make check-views-bad`` (the steps of ``make views``): check_views passed on both revisions (326 signal pins, 2 supply pins, 3 Liberty models written each in a session of its own corner, 326 pin-order rows), the pin orders are equal, and the check failed on a LEF without ``m_axis_tlast`` and on a missing Liberty file.

@@ -14,7 +14,7 @@ Neither is signed off. The base's sign-off is open on setup at 5 endpoints (-0.1
 
 ## Targets and results
 
-The base figures come from the recorded whole sign-off run of the base's final database (runs/post_route_fourth_pass.rst): the routed database of the third full pass (flow of fe21d6c, RTL of c31a817) repaired by the post-route stage of commit 0bcc30e (run E). The ECO figures come from ECO round 1 on that database, flow of 27be8b9, and its recorded sign-off run. A clean clone rebuilt every stage up to the routed database's global-route repair with byte-identical results (runs/post_route_fourth_pass.rst). Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
+The base figures come from the recorded whole sign-off run of the base's final database (runs/post_route_fourth_pass.rst): the routed database of the third full pass (flow of fe21d6c, RTL of c31a817) repaired by the post-route stage of commit 0bcc30e (run E). The ECO figures come from ECO round 1 on that database, flow of 27be8b9, and its recorded sign-off run. A clean clone rebuilt every stage from synthesis to global routing with byte-identical results (runs/post_route_fourth_pass.rst). Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
 
 | target | specification | base, 132 MHz | ECO, 137.5 MHz | run |
 |---|---|---|---|---|
@@ -83,7 +83,7 @@ Neither revision is signed off. Every miss of the last sign-off runs stands in `
 - 2 pins break the 1 ns slew limit by 15 ps at the slow corner, and one SRAM output is 0.77 fF over its 64 fF limit, which the flow's own extraction reads within it.
 - Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The latest sinks are gated pairing registers behind a balance pad that the tree's placement estimate put in front of a branch it had as early (runs/post_route_third_pass.rst, The latest clock sink). Taking such pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D); the fix belongs in the base's tree build.
 - The routed base's corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um) is the densest place of the block and the cause of the stalled reroutes and of that detour; placement there is the base's next fix.
-- `make signoff` from a clean checkout has not run to its end: a clean clone rebuilt the stages up to the tree's global-route repair byte for byte, and the rest (about five hours with both sign-offs) is still to run. The recorded runs ran the same stage and sign-off commands on the same databases (runs/post_route_fourth_pass.rst says which).
+- `make signoff` from a clean checkout has not run to its end: a clean clone rebuilt the stages from synthesis to global routing byte for byte, and the rest (about five hours with both sign-offs) is still to run. The recorded runs ran the same stage and sign-off commands on the same databases (runs/post_route_fourth_pass.rst says which).
 - An axil clear that lands just after the core takes a list write turns the write into a read in `xeng_regs`, while the interface note says that an access the core had taken completes (doc/testbench.rst, What is not checked).
 - The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
 - Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
