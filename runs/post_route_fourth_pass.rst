@@ -305,3 +305,7 @@ Views
 -----
 
 ``make views-base views-eco`` with the databases held, then ``cmp`` of the two pin orders and ``make check-views-bad`` (the steps of ``make views``): check_views passed on both revisions (326 signal pins, 2 supply pins, 3 Liberty models written each in a session of its own corner, 326 pin-order rows), the pin orders are equal, and the check failed on a LEF without ``m_axis_tlast`` and on a missing Liberty file.
+
+.. image:: clock_tree_fourth_pass.png
+
+The clock nets of run E's final database as routed (flow/picture_data.tcl and flow/picture.py, the generators of ``make pictures``, run on build/flow/final.odb).
