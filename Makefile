@@ -153,6 +153,18 @@ $(BUILD)/final.gds: $(BUILD)/post_route.odb
 
 $(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/final.gds ;
 
+# Trial stage on the final database: every net within 2% of a slew or capacitance limit, read
+# from the full listing, gets a strong buffer or a repeater (flow/electrical_pass.tcl). Not part
+# of the base's stages.
+STAGE_THREADS_electrical_pass = 3
+STAGE_ENV_electrical_pass = $(DRT_BOUNDS)
+electrical_pass_inputs = $(common_inputs) flow/electrical_pass.tcl flow/routed.tcl flow/extract.tcl flow/route_setup.tcl flow/netedit.tcl flow/padding.tcl flow/repeaters.tcl
+.PHONY: electrical-pass
+$(BUILD)/electrical.odb: $(BUILD)/final.gds $(BUILD)/electrical_pass.stamp
+	$(call stage,electrical_pass)
+
+electrical-pass: $(BUILD)/electrical.odb
+
 route: $(BUILD)/route.odb
 post_route: $(BUILD)/post_route.odb
 gds: $(BUILD)/final.gds

@@ -468,6 +468,16 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 0 router violations
      -
      - post_route_fourth_pass.rst
+   * - electrical pass on run E's final.odb (trial, flow/electrical_pass.tcl), not taken
+     - rerouted and extracted, 7.58 ns
+     - -0.105 (flow extraction)
+     -
+     - -0.212
+     - +0.034 (fast)
+     - 0
+     - 0 router violations; slew and capacitance 0 pins (flow extraction)
+     -
+     - post_route_fourth_pass.rst
    * - flow checks on bad inputs
      - each stops where intended
      -

@@ -309,3 +309,46 @@ Views
 .. image:: clock_tree_fourth_pass.png
 
 The clock nets of run E's final database as routed (flow/picture_data.tcl and flow/picture.py, the generators of ``make pictures``, run on build/flow/final.odb).
+
+Electrical pass on run E's final database (trial)
+-------------------------------------------------
+
+Why the last slew and capacitance misses were left.
+The post-route stage and the ECO rounds take the nets to mend from ``report_check_types -max_slew -violators`` and ``-max_capacitance -violators`` (``buffer_extracted_violators`` in flow/routed.tcl).
+On run E's final database with the flow's own extraction, the capacitance listing with ``-violators`` is empty at every corner, while the same command without ``-violators`` prints the pin that sign-off fails (OpenROAD 26Q2, read in a session of its own):
+
+.. code-block:: text
+
+   report_check_types -max_capacitance -digits 5 -corner slow
+   g_bank[0].u_bank.u_sram.u_macro/B_DOUT[28]    0.06400    0.06477   -0.00077 (VIOLATED)
+
+   report_check_types -max_capacitance -violators -digits 5 -corner slow
+   (no lines)
+
+The flow's slow SPEF and sign-off's give this net the same total (0.0554835 at a C_UNIT of 1.12 pF, 62.14 fF of wire, 2.6 fF of pin), so the miss is not an extraction difference.
+Why ``-violators`` leaves the pin out was not looked into in the tool's source.
+The two slew pins are the two ends of one net: ``_233328_`` (sg13g2_o21ai_1) drives 290 um of wire to ``place42008/A`` (1.015 ns).
+The first pass mended every net that its listing named; this one broke the limit only after the second pass's sizing and reroute, after which no step read slew again.
+
+The trial, ``make -o build/flow/post_route.odb -o build/flow/final.odb -o build/flow/final.gds electrical-pass`` (flow/electrical_pass.tcl with flow/routed.tcl and flow/repeaters.tcl of this commit, three threads, on run E's final.odb): the worst 1,000 pins of each corner and kind are read from the listing without ``-violators``, and every signal net with a pin within 2% of its limit or over it gets an sg13g2_buf_16 at its driver (or an sg13g2_buf_8 half way, where a buf_16 drives it already).
+A first version that listed every pin had not finished the slow corner's slew listing after 12 minutes and was stopped; the listing now holds the worst 1,000 pins and stops the stage if the last of them is still within the margin.
+
+.. code-block:: text
+
+   electrical: 64 pins within 2.0% of a limit or over it, on 16 nets
+     (61 slew pins at slow, the worst place42008/A -0.01525 ns and _233328_/Y -0.01502 ns;
+      3 SRAM outputs at slow: bank 0 B_DOUT[28] -0.77 fF, bank 5 B_DOUT[29] -0.24 fF, bank 7 B_DOUT[28] +0.39 fF)
+   electrical: 16 strong buffers at drivers, 0 repeaters
+   detailed route 1,938 s, 0 violations after 3 passes; antenna: 1 violation found, repaired, 0 after;
+   the antenna loop then ran the router twice more with nothing to do (5,304 s in all at three threads)
+
+   after, flow extraction        before                 after
+   slow setup WNS, TNS, ends     -0.105, -0.209, 5      -0.105, -0.212, 5
+   hold WNS slow, typ, fast      +0.129, +0.095, +0.034 unchanged
+   slew pins over 1 ns, slow     2 (1.015 ns)           0, worst place48374/A 0.983 ns
+   capacitance, worst pin slow   64.77 fF (bank 0)      62.91 fF, bank 4 B_DOUT[1], against 64 fF
+   typ and fast                  within                 within
+
+In the flow's extraction the trial closes both electrical classes and leaves setup and hold where they were.
+Sign-off was not run on its database, since the sign-off configuration names final.odb and the release run held the machine; the base's recorded figures stay those of run E.
+The fix for the next pass of the base and of the ECO rounds: read the listing without ``-violators`` with this margin, and run this pass after the post-route stage's second route as its last step.
