@@ -442,10 +442,13 @@ own-checks:
 	@if [ -s $(CHECKS)/own_failed ]; then echo "own checks failed:"; cat $(CHECKS)/own_failed; exit 1; fi
 	@echo "own checks: all passed on both revisions"
 
+# signoff exits with 0 on an OPEN verdict too, so each level's verdict line must say PASS.
 signoff: signoff-base signoff-eco
 	$(MAKE) own-checks; echo $$? > $(CHECKS)/own.status
 	test "$$(cat $(CHECKS)/signoff.status)" = 0
 	test "$$(cat $(CHECKS)/signoff_eco.status)" = 0
+	grep -qE '^SIGNOFF PASS xeng([^_]|$$)' $(CHECKS)/signoff.log || { echo "xeng is not SIGNOFF PASS"; exit 1; }
+	grep -qE '^SIGNOFF PASS xeng_eco([^_a-z]|$$)' $(CHECKS)/signoff_eco.log || { echo "xeng_eco is not SIGNOFF PASS"; exit 1; }
 	test "$$(cat $(CHECKS)/own.status)" = 0
 
 cell-count:

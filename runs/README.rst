@@ -468,6 +468,16 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 0 router violations
      -
      - post_route_fourth_pass.rst
+   * - release run: make signoff from a clean checkout of 3a82cc7, then signoff run --release on each level
+     - both GDS, both sign-offs (OPEN), own checks (clock check fails), --release (FAIL)
+     - -0.10452 (sign-off)
+     - ECO revision: -0.260, -1.701, 27 (sign-off)
+     - -0.209
+     - +0.034 (fast)
+     - 0
+     - 0 (sign-off drc, routing and lvs pass)
+     - 1.53681e+06 (sign-off cell_area_um2, base)
+     - release_1_0.rst
    * - electrical pass on run E's final.odb (trial, flow/electrical_pass.tcl), not taken
      - rerouted and extracted, 7.58 ns
      - -0.105 (flow extraction)

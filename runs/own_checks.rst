@@ -1,7 +1,7 @@
 Scan shift and reset X checks
 =============================
 
-The sign-off command does not trace scan chains and does not run a four-state simulation, so two scripts of our own cover them.
+The sign-off command does not trace scan chains and does not run a four-state simulation, so two scripts of the project cover them.
 Each was run on the design and on bad inputs from tests/cases, which it must reject.
 The RTL and scripts were those of commit 58c5ac8.
 
@@ -25,7 +25,7 @@ Logic that ``scan_en`` fails to mask therefore shows as X at ``scan_out``. With 
 Each simulated flop gets a Q delay of 0.1 ns, because zero-delay kit models behind a clock tree can let a bit pass two flops on one edge in Icarus.
 A run without the delay also passed on this database, so the delay was not needed here.
 
-The routed database had not been built, so we ran on copies of ``build/flow/cts.odb`` and ``build/flow/stitch.odb``.
+The routed database had not been built, so the runs used copies of ``build/flow/cts.odb`` and ``build/flow/stitch.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +125,17 @@ A pin without an arrival, a missing database or SPEF, or a crash fails.
      - fails both limits
 
 The first run of the script counted 1 of 17 SRAM clock pins, because it matched pin names against the string form of a list whose elements carry braces; the count now reads each entry's pin name.
+
+GDS comparison
+--------------
+
+``scripts/compare_gds.py A.gds B.gds`` tells whether two streams hold the same layout: it walks both files record by record and fails on a different length, record type or record, on any byte outside the date fields of the BGNLIB and BGNSTR records, and on a missing or cut file.
+The release run used it to compare the clean clone's GDS files with the ones that the recorded sign-off runs read (runs/release_1_0.rst).
+With ``--self-test`` it also writes a copy of the first file with one byte of an XY record changed and must find it different.
+
+.. code-block:: text
+
+   GDS SAME 14678691 records, 336 date records not compared   (clone's and recorded final.gds)
+   GDS SELF-TEST: a copy with a changed XY record fails (record 10 at byte 140, type 0x1003)
+   GDS DIFFER ... lengths 138875624 and 138919456                (final.gds against eco.gds)
+   GDS ERROR /nonexist.gds not found

@@ -10,11 +10,11 @@ Its planned size of about 33,000 standard cells was corrected by trial synthesis
 The placement of the closure runs (runs/closure.rst): SRAMs, cell density, the channel fences and the clock trunk.
 
 Two revisions share the pins and the outline: the base at 132 MHz and a timing ECO of it at 137.5 MHz (flow/eco_round.tcl, signoff/xeng_eco.toml).
-Neither is signed off. The base's sign-off is open on setup at 5 endpoints (-0.105 ns, the slots' step clock gates and two queue counts) and on 2 slew pins 15 ps over 1 ns and one SRAM output 0.77 fF over its capacitance limit; the ECO revision (one round) is open on setup at 27 endpoints (-0.260 ns), on 2 slew pins and the same SRAM output; the core clock tree misses its insertion and skew limits in both.
+Release 1.0 is commit 3a82cc7, and neither revision in it is signed off (Release 1.0 below). The base's sign-off is open on setup at 5 endpoints (-0.105 ns, the slots' step clock gates and two queue counts) and on 2 slew pins 15 ps over 1 ns and one SRAM output 0.77 fF over its capacitance limit; the ECO revision (one round) is open on setup at 27 endpoints (-0.260 ns), on 2 slew pins and the same SRAM output; the core clock tree misses its insertion and skew limits in both.
 
 ## Targets and results
 
-The base figures come from the recorded whole sign-off run of the base's final database (runs/post_route_fourth_pass.rst): the routed database of the third full pass (flow of fe21d6c, RTL of c31a817) repaired by the post-route stage of commit 0bcc30e (run E). The ECO figures come from ECO round 1 on that database, flow of 27be8b9, and its recorded sign-off run. A clean clone rebuilt every stage from synthesis to global routing with byte-identical results (runs/post_route_fourth_pass.rst). Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
+The figures of both revisions come from the release run (runs/release_1_0.rst): `make signoff` from a clean checkout of commit 3a82cc7, which rebuilt both final databases from the RTL (RTL of c31a817) and signed off both levels with `--record`, and the `signoff run --release` of each level. Its databases are byte-identical to those of post-route run E and ECO round 1 (runs/post_route_fourth_pass.rst), whose records give the paths and the reasons behind the figures. Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
 
 | target | specification | base, 132 MHz | ECO, 137.5 MHz | run |
 |---|---|---|---|---|
@@ -32,6 +32,22 @@ The base figures come from the recorded whole sign-off run of the base's final d
 | power on the workload | | 107.8 mW (typical corner, estimate) | 111.8 mW (typical corner, estimate) | sign-off power check |
 | static IR drop | 3% per rail | 0.101% (1.217 mV) | 0.106% (1.269 mV) | sign-off ir check |
 | ECO changes | at most 3% of instances, no flop added, each round equivalent | | one round: 107 of 96,987 instances (0.110%; 56 clock buffers resized), no flop added, equivalent (make eco-equiv and sign-off equiv) | runs/post_route_fourth_pass.rst |
+
+## Release 1.0
+
+Release 1.0 is commit 3a82cc7: both revisions, the base at 132 MHz and the ECO revision at 137.5 MHz, from the databases that its release run rebuilt.
+That run (runs/release_1_0.rst) is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of the commit, followed by `signoff run --release` on each level, from 22:20 UTC on 2026-12-24 to 03:08 UTC on 2026-12-25.
+
+| level | `make signoff` verdict | `signoff run --release` verdict | open |
+|---|---|---|---|
+| xeng, 132 MHz | SIGNOFF OPEN, 27 passed | SIGNOFF FAIL, 28 passed | slack (setup -0.105 ns at 5 endpoints), electrical (2 slew pins, 1 SRAM output capacitance) |
+| xeng_eco, 137.5 MHz, ECO round 1 | SIGNOFF OPEN, 28 passed | SIGNOFF FAIL, 29 passed | slack (setup -0.260 ns at 27 endpoints), electrical (2 slew pins, 1 SRAM output capacitance) |
+| own checks, both revisions | floorplan, reset, scan shift, ECO equivalence and instance count pass; the clock check fails | | core_clk insertion 2.989 ns (base) and 2.990 ns (ECO) against 2.7 ns, skew 0.682 ns against 0.6 ns |
+
+The release is not signed off: `make signoff` failed on the own clock check, and both levels' sign-off verdicts are OPEN.
+It goes on from the best routed databases of both revisions, which the run rebuilt byte for byte (the GDS files apart from their date fields), and from the views that `make views` builds from them.
+What is open is listed under Open items below and in signoff/pending.
+The commits after 3a82cc7 change records, documents and the reasons in signoff/pending, make `make signoff` test each verdict line for SIGNOFF PASS (the sign-off's exit code is 0 for OPEN too), and add the trial `make electrical-pass` and scripts/compare_gds.py; none of them is an input of a stage that builds either database.
 
 ## RTL freeze
 
@@ -69,6 +85,7 @@ Each flow stage runs on the thread count pinned in the Makefile (eight; six for 
 Routes after the first are bounded to 20 passes and 10 after antenna repair (`DRT_BOUNDS`, runs/closure_routed.rst).
 `make eco` builds the 137.5 MHz revision from the base's final database in `ECO_ROUNDS` rounds (at most three), proves each round's netlist equivalent to the frozen one (`make eco-equiv`) and counts the changed instances against 3% (`make check-eco-count`).
 `make views` builds the hand-off views of both revisions into build/views (doc/integration.rst, Views) and checks that the LEF, the Liberty models and the pin order agree.
+`python3 scripts/compare_gds.py A.gds B.gds` tells whether two GDS files hold the same layout apart from their date fields (runs/own_checks.rst, GDS comparison).
 `make pictures` draws the placement with the channels and the clock trunk, the clock tree and the congestion map of the last global route into build/flow/pictures, and `make report-periods PERIODS_STAGE=NAME` reports setup at the slow corner at both 7.58 ns and the ECO's 7.27 ns, with hold at the fast corner, for a stage's database.
 `make signoff` rebuilds everything from a clean checkout to both GDS files, runs `signoff run` whole on `signoff/xeng.toml` and then on `signoff/xeng_eco.toml` (both modes, `func` and `shift`, at the slow, typical and fast corners), and then the project's own checks on both final databases: the floorplan and scan-chain check, the four-state reset check, the scan shift simulation through all eight chains, the clock insertion and skew check (`make check-clock-tree`), the ECO's equivalence per round and its instance count. Each own check is also run on a bad input that it must reject (runs/own_checks.rst). Its exit status follows the two verdicts and the own checks.
 
@@ -83,10 +100,10 @@ Neither revision is signed off. Every miss of the last sign-off runs stands in `
 - 2 pins break the 1 ns slew limit by 15 ps at the slow corner, and one SRAM output is 0.77 fF over its 64 fF limit. The flow reads the same figures, but its repair picks nets from `report_check_types -violators`, which leaves the SRAM pin out, and the slew net broke the limit only after the last reroute. A trial pass on the final database that reads the full listing with a 2% margin (`make electrical-pass`, flow/electrical_pass.tcl) put 16 buffers in and left 0 slew and 0 capacitance pins in the flow's extraction, with setup and hold unchanged; sign-off has not been run on it, and it is not part of either revision (runs/post_route_fourth_pass.rst, Electrical pass).
 - Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The latest sinks are gated pairing registers behind a balance pad that the tree's placement estimate put in front of a branch it had as early (runs/post_route_third_pass.rst, The latest clock sink). Taking such pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D); the fix belongs in the base's tree build.
 - The routed base's corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um) is the densest place of the block and the cause of the stalled reroutes and of that detour; placement there is the base's next fix.
-- `make signoff` from a clean checkout has not run to its end: a clean clone rebuilt the stages from synthesis to global routing byte for byte, and the rest (about five hours with both sign-offs) is still to run. The recorded runs ran the same stage and sign-off commands on the same databases (runs/post_route_fourth_pass.rst says which).
+- `make signoff` from a clean checkout of 3a82cc7 ran to its end and failed, on the own clock check of both revisions; both sign-off verdicts are OPEN and both `--release` verdicts FAIL (runs/release_1_0.rst).
 - An axil clear that lands just after the core takes a list write turns the write into a read in `xeng_regs`, while the interface note says that an access the core had taken completes (doc/testbench.rst, What is not checked).
 - The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
 - Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
 - In the post-route and ECO stages the antenna loop runs the detailed router twice more after the check has found nothing, about 10 minutes a pass; flow/routed.tcl is an input of the route stage, so it is left as it is.
 - flow/repeaters.tcl reads the slew report in the same way as `buffer_extracted_violators` in flow/routed.tcl, and the trial flow/electrical_pass.tcl finds a net's driver and loads as that procedure does (the duplicates check lists both pairs); they are not shared for the same reason. The trial's opening lines are the same stage preamble as flow/post_route.tcl's.
-- Release 1.0 is not declared: no release run from a clean checkout has been recorded.
+- `make electrical-pass`, the trial that closes slew and capacitance in the flow's extraction, came after the release commit and is in neither revision.
