@@ -5,6 +5,7 @@ These notes are for the chip top that places four XENG blocks, one per sub-band.
 Each block is one flat level, ``xeng``, 2332.32 x 1674.54 um, with nine kit SRAMs inside.
 Two revisions are delivered from the same pins and outline: the base at 132 MHz, for the prototype boards, and the ECO revision at 137.5 MHz.
 ``make views`` builds the hand-off views of both from their routed databases (see Views below).
+Both revisions are those of release 1.0, commit 3a82cc7, whose release run rebuilt both databases from a clean checkout and ran both sign-offs (runs/release_1_0.rst); neither revision is signed off.
 
 Clocks
 ------
@@ -186,7 +187,7 @@ Their clock-to-output arcs came out earlier than a timing report of the same pat
 Open items
 ----------
 
-Neither revision is signed off. signoff/pending lists every open item with its figure, and these matter at the top:
+Neither revision of release 1.0 is signed off: both sign-off verdicts are OPEN, both release verdicts FAIL on slack and electrical, and the own clock check fails on both (runs/release_1_0.rst). signoff/pending lists every open item with its figure, and these matter at the top:
 
 .. list-table::
    :header-rows: 1
