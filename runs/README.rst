@@ -440,7 +440,7 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - post_route_fourth_pass.rst
    * - post-route repair E, third pass's routed database (0bcc30e); final.odb
      - post-route repair, two passes; GDS
-     - -0.105 (flow extraction)
+     - -0.105 (flow extraction; -0.10495 sign-off)
      - -0.405, -16.515, 149 (flow extraction)
      - -0.209
      - +0.034 (fast), +0.095 (typical), +0.129 (slow)
@@ -480,12 +480,12 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - release_1_0.rst
    * - electrical pass on run E's final.odb (trial, flow/electrical_pass.tcl), not taken
      - rerouted and extracted, 7.58 ns
-     - -0.105 (flow extraction)
+     - -0.105 (flow extraction; -0.10495 sign-off)
      -
      - -0.212
      - +0.034 (fast)
      - 0
-     - 0 router violations; slew and capacitance 0 pins (flow extraction)
+     - 0 router violations; slew and capacitance 0 pins (flow extraction; sign-off electrical items pass)
      -
      - post_route_fourth_pass.rst
    * - flow checks on bad inputs

@@ -350,5 +350,18 @@ A first version that listed every pin had not finished the slow corner's slew li
    typ and fast                  within                 within
 
 In the flow's extraction the trial closes both electrical classes and leaves setup and hold where they were.
-Sign-off was not run on its database, since the sign-off configuration names final.odb and the release run held the machine; the base's recorded figures stay those of run E.
+Sign-off's own extraction and timing on the trial database, ``signoff run signoff/xeng.toml -D database=electrical --only electrical,slack -j 3 --out build/signoff/electrical_trial`` (the configuration's ``database`` entry, added for this, names final by default):
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row xeng:electrical: remove the row
+   OPEN  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.10495 ns, u_slots.g_generator[1].double_q$_DFF_P_/Q to
+              u_slots.g_slot[7].u_step_gate.u_cell/GATE; 5 of 20249 endpoints miss, by 0.2123 ns in all
+   figures: period_ns=7.58 setup_slack_ns=-0.10495 hold_slack_ns=0.03424
+
+Every slew, capacitance and fanout item passes in sign-off on the trial database; the electrical check fails only because the pending row, written for the release's database, has nothing left to cover there.
+Setup loses 0.4 ps and TNS 3.5 ps; hold is unchanged.
+The row stays, since the release's databases keep the misses.
 The fix for the next pass of the base and of the ECO rounds: read the listing without ``-violators`` with this margin, and run this pass after the post-route stage's second route as its last step.

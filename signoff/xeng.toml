@@ -5,10 +5,14 @@ design = "design.json"
 # axil_clk is core_clk divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "axil_clk"]]
 
+# The base's database is final; a trial database is read with -D database=NAME and --only.
+[vars]
+database = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/$database.odb"
+gds = "build/flow/$database.gds"
 
 # The kit's extra DRC rules are left out, as a release run leaves them out above 10,000
 # cells: with them, the decks of the first whole run had not finished after 70 minutes.

@@ -97,7 +97,7 @@ Neither revision is signed off. Every miss of the last sign-off runs stands in `
 
 - Base setup misses 7.58 ns by 0.105 ns at 5 endpoints: the slots' step clock gates of `g_slot[7]` and `g_slot[3]`, then two resolver queue counts and one `entry_free` register by 6 to 15 ps. The gate paths launch at slot-generator registers behind the gated offer clock and a balance pad and are captured at the gate's own clock pin, early in the tree; sizing on both post-route passes' extractions is spent on them. Hold is met at every corner in both revisions.
 - The ECO revision misses 7.27 ns after one round (-0.260 ns at 27 endpoints, TNS -1.701 ns, the same step gate class first). A second round of the same moves made it worse (-0.380 ns) and is not part of the revision; the step gate class needs a move that the rounds do not have.
-- 2 pins break the 1 ns slew limit by 15 ps at the slow corner, and one SRAM output is 0.77 fF over its 64 fF limit. The flow reads the same figures, but its repair picks nets from `report_check_types -violators`, which leaves the SRAM pin out, and the slew net broke the limit only after the last reroute. A trial pass on the final database that reads the full listing with a 2% margin (`make electrical-pass`, flow/electrical_pass.tcl) put 16 buffers in and left 0 slew and 0 capacitance pins in the flow's extraction, with setup and hold unchanged; sign-off has not been run on it, and it is not part of either revision (runs/post_route_fourth_pass.rst, Electrical pass).
+- 2 pins break the 1 ns slew limit by 15 ps at the slow corner, and one SRAM output is 0.77 fF over its 64 fF limit. The flow reads the same figures, but its repair picks nets from `report_check_types -violators`, which leaves the SRAM pin out, and the slew net broke the limit only after the last reroute. A trial pass on the final database that reads the full listing with a 2% margin (`make electrical-pass`, flow/electrical_pass.tcl) put 16 buffers in and left 0 slew and 0 capacitance pins in the flow's extraction, with setup and hold unchanged; sign-off's electrical check passes every slew, capacitance and fanout item on it (`--only electrical,slack`, setup -0.105 ns at the same 5 endpoints). It is not part of either revision (runs/post_route_fourth_pass.rst, Electrical pass).
 - Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The latest sinks are gated pairing registers behind a balance pad that the tree's placement estimate put in front of a branch it had as early (runs/post_route_third_pass.rst, The latest clock sink). Taking such pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D); the fix belongs in the base's tree build.
 - The routed base's corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um) is the densest place of the block and the cause of the stalled reroutes and of that detour; placement there is the base's next fix.
 - `make signoff` from a clean checkout of 3a82cc7 ran to its end and failed, on the own clock check of both revisions; both sign-off verdicts are OPEN and both `--release` verdicts FAIL (runs/release_1_0.rst).
