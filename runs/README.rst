@@ -440,7 +440,7 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - post_route_fourth_pass.rst
    * - post-route repair E, third pass's routed database (0bcc30e); final.odb
      - post-route repair, two passes; GDS
-     - -0.105 (flow extraction; -0.10495 sign-off)
+     - -0.105 (flow extraction; -0.10452 sign-off)
      - -0.405, -16.515, 149 (flow extraction)
      - -0.209
      - +0.034 (fast), +0.095 (typical), +0.129 (slow)
