@@ -47,7 +47,7 @@ That run (runs/release_1_0.rst) is `make signoff SIGNOFF_ARGS=--record` from a c
 The release is not signed off: `make signoff` failed on the own clock check, and both levels' sign-off verdicts are OPEN.
 It goes on from the best routed databases of both revisions, which the run rebuilt byte for byte (the GDS files apart from their date fields), and from the views that `make views` builds from them.
 What is open is listed under Open items below and in signoff/pending.
-The commits after 3a82cc7 change records, documents and the reasons in signoff/pending, make `make signoff` test each verdict line for SIGNOFF PASS (the sign-off's exit code is 0 for OPEN too), and add the trial `make electrical-pass` and scripts/compare_gds.py; none of them is an input of a stage that builds either database.
+The commits after 3a82cc7 change records, documents and the reasons in signoff/pending, make `make signoff` test each verdict line for SIGNOFF PASS (the sign-off's exit code is 0 for OPEN too), give signoff/xeng.toml a `database` var that defaults to final, and add the trial `make electrical-pass` and scripts/compare_gds.py; none of them is an input of a stage that builds either database.
 
 ## RTL freeze
 
