@@ -104,6 +104,6 @@ Neither revision is signed off. Every miss of the last sign-off runs stands in `
 - An axil clear that lands just after the core takes a list write turns the write into a read in `xeng_regs`, while the interface note says that an access the core had taken completes (doc/testbench.rst, What is not checked).
 - The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
 - Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
-- In the post-route and ECO stages the antenna loop runs the detailed router twice more after the check has found nothing, about 10 minutes a pass; flow/routed.tcl is an input of the route stage, so it is left as it is.
+- In the post-route and ECO stages the antenna loop runs the detailed router twice more after the check has found nothing, about 10 minutes a pass at twelve threads and 30 at three (the electrical trial); flow/routed.tcl is an input of the route stage, so it is left as it is.
 - flow/repeaters.tcl reads the slew report in the same way as `buffer_extracted_violators` in flow/routed.tcl, and the trial flow/electrical_pass.tcl finds a net's driver and loads as that procedure does (the duplicates check lists both pairs); they are not shared for the same reason. The trial's opening lines are the same stage preamble as flow/post_route.tcl's.
 - `make electrical-pass`, the trial that closes slew and capacitance in the flow's extraction, came after the release commit and is in neither revision.
