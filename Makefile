@@ -33,7 +33,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
 ORFS_RESULTS = build/orfs/results/ihp-sg13g2/xeng/base
 
-.PHONY: synth floorplan place route post_route gds flow-ci check-floorplan timing-eco FORCE
+.PHONY: synth floorplan place route post_route final_pass gds flow-ci check-floorplan timing-eco FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -148,25 +148,21 @@ define write_gds
 		|| { tail -30 $(LOGS)/gds_$(2).log; exit 1; }
 endef
 
-$(BUILD)/final.gds: $(BUILD)/post_route.odb
-	$(call write_gds,$(BUILD)/post_route.odb,final)
+# The last repair on the routed database, the changed nets routed again (flow/final_pass.tcl).
+STAGE_THREADS_final_pass = 12
+STAGE_ENV_final_pass = $(DRT_BOUNDS)
+final_pass_inputs = $(common_inputs) flow/final_pass.tcl flow/electrical.tcl flow/capture_skew.tcl flow/routed.tcl flow/extract.tcl flow/route_setup.tcl flow/netedit.tcl flow/padding.tcl flow/clock_trim.tcl flow/clock_skew.tcl flow/clock_arrival.tcl
+$(BUILD)/final_pass.odb: $(BUILD)/post_route.odb $(BUILD)/final_pass.stamp
+	$(call stage,final_pass)
+
+$(BUILD)/final.gds: $(BUILD)/final_pass.odb
+	$(call write_gds,$(BUILD)/final_pass.odb,final)
 
 $(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/final.gds ;
 
-# Trial stage on the final database: every net within 2% of a slew or capacitance limit, read
-# from the full listing, gets a strong buffer or a repeater (flow/electrical_pass.tcl). Not part
-# of the base's stages.
-STAGE_THREADS_electrical_pass = 3
-STAGE_ENV_electrical_pass = $(DRT_BOUNDS)
-electrical_pass_inputs = $(common_inputs) flow/electrical_pass.tcl flow/routed.tcl flow/extract.tcl flow/route_setup.tcl flow/netedit.tcl flow/padding.tcl flow/repeaters.tcl
-.PHONY: electrical-pass
-$(BUILD)/electrical.odb: $(BUILD)/final.gds $(BUILD)/electrical_pass.stamp
-	$(call stage,electrical_pass)
-
-electrical-pass: $(BUILD)/electrical.odb
-
 route: $(BUILD)/route.odb
 post_route: $(BUILD)/post_route.odb
+final_pass: $(BUILD)/final_pass.odb
 gds: $(BUILD)/final.gds
 
 # REPORTS
@@ -295,7 +291,7 @@ check-clock-tree: $(CLOCK_DB)
 # base's final.odb. ECO_ROUNDS is the number of rounds that the revision uses (at most three).
 ECO_ROUNDS = 1
 STAGE_THREADS_eco_round = 8
-eco_round_inputs = $(common_inputs) flow/eco_round.tcl flow/routed.tcl flow/extract.tcl flow/route_setup.tcl flow/netedit.tcl flow/padding.tcl flow/repeaters.tcl flow/clock_trim.tcl flow/clock_skew.tcl flow/clock_arrival.tcl
+eco_round_inputs = $(common_inputs) flow/eco_round.tcl flow/electrical.tcl flow/routed.tcl flow/extract.tcl flow/route_setup.tcl flow/netedit.tcl flow/padding.tcl flow/clock_trim.tcl flow/clock_skew.tcl flow/clock_arrival.tcl
 eco_round1_inputs = $(eco_round_inputs)
 eco_round2_inputs = $(eco_round_inputs)
 eco_round3_inputs = $(eco_round_inputs)

@@ -11,9 +11,9 @@
 # against 3% of the frozen instances.
 source flow/routed.tcl
 source flow/padding.tcl
-source flow/repeaters.tcl
 source flow/clock_trim.tcl
 source flow/clock_skew.tcl
+source flow/electrical.tcl
 set round $::env(ECO_ROUND)
 if {$round ni {1 2 3}} {
     error "ECO_ROUND is $round; the specification allows rounds 1 to 3"
@@ -49,11 +49,14 @@ set states_before [start_edits]
 step_done "remove fillers"
 
 # SLEW AND CAPACITANCE
-# Nets that break a limit on the extracted parasitics get a strong buffer at their driver
-# before any repair estimates a net again (flow/routed.tcl), and a repeater half way to their
-# far loads where a strong buffer drives them already (flow/repeaters.tcl).
-buffer_extracted_violators ${stage_name}_slew_
-repeat_strong_violators ${stage_name}_repeat_
+# Nets within 2% of a slew or capacitance limit at any corner on the extracted parasitics,
+# read from the full listing (flow/electrical.tcl), get a strong buffer at their driver, or a
+# repeater half way to their loads where a strong buffer drives them already, before any
+# repair estimates a net again. The listing without -violators is read because the
+# -violators form left out the SRAM output pin that broke its capacitance limit in the base
+# (flow/electrical.tcl).
+set electrical_margin [expr {[info exists ::env(ELECTRICAL_MARGIN)] ? $::env(ELECTRICAL_MARGIN) : 0.02}]
+mend_electrical_nets [electrical_near_nets before_ $electrical_margin] ${stage_name}_
 step_done "slew and capacitance"
 
 # CLOCK BUFFER SIZES
@@ -99,11 +102,34 @@ puts "$stage_name: [unroute_edits $states_before] instances changed in this roun
 route_edits
 
 # AFTER
-# Saved before the extraction, which drops the router's patches (flow/post_route.tcl).
+# Saved before the extraction, which drops the router's patches (flow/post_route.tcl). The
+# extraction runs in a session of its own while a route may follow (flow/routed.tcl).
 save_stage $stage_name
-extract_spef $stage_name
+extract_spef $stage_name $stage_dir/$stage_name.odb
 read_parasitics $stage_name
 step_done "extract"
 report_figures $stage_name
 step_done "report after"
+
+# ELECTRICAL AFTER THE REROUTE
+# The repairs above time their new nets on estimates and the reroute moves wires, so the full
+# listing is read again on the round's own extraction; nets over a limit are mended as
+# before, routed, saved and extracted once more.
+set nets [electrical_near_nets after_ 0]
+if {[dict size $nets]} {
+    set states_before [start_edits]
+    mend_electrical_nets $nets ${stage_name}_after_
+    set padded [pad_edits $states_before]
+    legalize_edits $states_before
+    unpad_edits $padded
+    puts "$stage_name: [unroute_edits $states_before] instances changed after the reroute"
+    route_edits
+    save_stage $stage_name
+    extract_spef $stage_name
+    read_parasitics $stage_name
+    step_done "extract, electrical after the reroute"
+    report_figures ${stage_name}_electrical
+    electrical_near_nets final_ 0
+    step_done "report, electrical after the reroute"
+}
 close $runtimes
