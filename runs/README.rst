@@ -478,7 +478,7 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 0 (sign-off drc, routing and lvs pass)
      - 1.53681e+06 (sign-off cell_area_um2, base)
      - release_1_0.rst
-   * - electrical pass on run E's final.odb (trial, flow/electrical_pass.tcl), not taken
+   * - electrical pass on run E's final.odb (trial, flow/electrical_pass.tcl of a8900d9, since moved into flow/electrical.tcl and the final pass), not taken
      - rerouted and extracted, 7.58 ns
      - -0.105 (flow extraction; -0.10495 sign-off)
      -
@@ -488,6 +488,16 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 0 router violations; slew and capacitance 0 pins (flow extraction; sign-off electrical items pass)
      -
      - post_route_fourth_pass.rst
+   * - final pass on run E's post-route database (e045a5c); final.odb
+     - electrical listing and capture-clock delay, rerouted; GDS; base sign-off
+     - +0.035 (flow extraction; +0.034523 sign-off)
+     - -0.266, -15.494, 148 (flow extraction, scan_en paths included)
+     - 0
+     - +0.035 (fast; +0.034688 sign-off)
+     - 0
+     - 0 router violations; sign-off drc, routing, antenna and lvs pass; SIGNOFF PASS xeng
+     - 1.53761e+06 (sign-off cell_area_um2)
+     - final_pass.rst
    * - flow checks on bad inputs
      - each stops where intended
      -
