@@ -289,7 +289,7 @@ check-clock-tree: $(CLOCK_DB)
 # THE 137.5 MHz ECO
 # Each round is a stage on the database of the round before; the first starts from the
 # base's final.odb. ECO_ROUNDS is the number of rounds that the revision uses (at most three).
-ECO_ROUNDS = 1
+ECO_ROUNDS = 3
 STAGE_THREADS_eco_round = 8
 eco_round_inputs = $(common_inputs) flow/eco_round.tcl flow/electrical.tcl flow/routed.tcl flow/extract.tcl flow/route_setup.tcl flow/netedit.tcl flow/padding.tcl flow/clock_trim.tcl flow/clock_skew.tcl flow/clock_arrival.tcl
 eco_round1_inputs = $(eco_round_inputs)
