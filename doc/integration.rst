@@ -5,7 +5,7 @@ These notes are for the chip top that places four XENG blocks, one per sub-band.
 Each block is one flat level, ``xeng``, 2332.32 x 1674.54 um, with nine kit SRAMs inside.
 Two revisions are delivered from the same pins and outline: the base at 132 MHz, for the prototype boards, and the ECO revision at 137.5 MHz.
 ``make views`` builds the hand-off views of both from their routed databases (see Views below).
-Both revisions are those of release 1.0, commit 3a82cc7, whose release run rebuilt both databases from a clean checkout and ran both sign-offs (runs/release_1_0.rst); neither revision is signed off.
+Release 1.0, commit 3a82cc7, delivered both revisions with neither signed off (runs/release_1_0.rst). The databases of the current flow add the final pass to the base and three ECO rounds to the ECO revision: the base is signed off (SIGNOFF PASS), the ECO revision is open on setup at 7.27 ns (runs/final_pass.rst). The views below are built from these databases.
 
 Clocks
 ------
@@ -44,15 +44,15 @@ The block's insertion delay, measured from each clock pin on the extracted slow-
      - base, slow corner
      - ECO revision
    * - ``core_clk``, 9,729 sinks with 17 SRAM clock pins
-     - 2.307 to 2.989 ns, skew 0.682 ns
-     - 2.307 to 2.990 ns, skew 0.682 ns
+     - 2.306 to 2.989 ns, skew 0.682 ns
+     - 2.305 to 2.989 ns, skew 0.684 ns
    * - ``axil_clk``, 74 sinks
-     - 2.532 to 2.562 ns, skew 0.030 ns
+     - 2.533 to 2.562 ns, skew 0.030 ns
      - 2.533 to 2.562 ns, skew 0.030 ns
 
-The base figures come from the base's final database and the SPEF of its recorded sign-off run, the ECO figures from ECO round 1 and the SPEF of its sign-off run (runs/post_route_fourth_pass.rst).
-The base's sign-off gives mean arrivals of 2.389 ns (``core_clk``) and 2.428 ns (``axil_clk``) at the slow corner.
-ECO round 1 keeps the tree's topology but resized 56 of its buffers for setup (55 leaf and gated-subtree buffers made weaker, one balance pad stronger), so some registers see the clock later than in the base.
+The base figures come from the base's final database and the SPEF of its recorded sign-off run, the ECO figures from the database after three ECO rounds and the SPEF of its sign-off run (runs/final_pass.rst).
+The base's sign-off gives mean arrivals of 2.39 ns (``core_clk``) and 2.428 ns (``axil_clk``) at the slow corner, counted over the port registers.
+The base's final pass put small buffers in front of the clock pins of 9 cells that missed setup, among them the step clock gates of ``g_slot[7]``, ``[3]``, ``[9]`` and ``[11]`` (runs/final_pass.rst). The ECO rounds keep the tree's topology but resize some of its buffers for setup, so some registers see the clock later than in the base.
 
 The specification's limits are 2.7 ns of insertion and 0.6 ns of skew.
 
@@ -125,11 +125,11 @@ Power
      - base
      - run
    * - power on the workload bench, typical corner
-     - base 107.8 mW (clock 33.1 mW, SRAMs 10.5 mW), ECO revision 111.8 mW; estimates from zero-delay activity
-     - sign-off power checks of both levels, runs/post_route_fourth_pass.rst
+     - base 107.8 mW, ECO revision 112.0 mW; estimates from zero-delay activity
+     - sign-off power checks of both levels, runs/final_pass.rst
    * - static IR drop inside the block
-     - base 0.101% (1.217 mV), ECO revision 0.106% (1.269 mV), of the 3% per rail
-     - sign-off ir checks of both levels, runs/post_route_fourth_pass.rst
+     - base 0.102% (1.22 mV), ECO revision 0.106% (1.27 mV), of the 3% per rail
+     - sign-off ir checks of both levels, runs/final_pass.rst
 
 The block's share is measured from its own TopMetal1 pins.
 The chip's own grid drop adds to it, so the chip grid must keep its part within what remains of the 3% per rail.
@@ -187,7 +187,7 @@ Their clock-to-output arcs came out earlier than a timing report of the same pat
 Open items
 ----------
 
-Neither revision of release 1.0 is signed off: both sign-off verdicts are OPEN, both release verdicts FAIL on slack and electrical, and the own clock check fails on both (runs/release_1_0.rst). signoff/pending lists every open item with its figure, and these matter at the top:
+The base is signed off; the ECO revision's sign-off is OPEN on setup, and the own clock check fails on both (runs/final_pass.rst). signoff/pending lists every open item with its figure, and these matter at the top:
 
 .. list-table::
    :header-rows: 1
@@ -195,12 +195,12 @@ Neither revision of release 1.0 is signed off: both sign-off verdicts are OPEN, 
    * - item
      - figure
    * - setup, base at 7.58 ns
-     - -0.105 ns at 5 endpoints, all inside the block (the slots' step clock gates, resolver queue counts, one entry_free register)
+     - met: +0.035 ns at the slow corner (sign-off)
    * - setup, ECO revision at 7.27 ns
-     - -0.260 ns at 27 endpoints, all inside the block, after one ECO round; a second round gave -0.380 ns and is not part of the revision
+     - -0.071 ns at 9 endpoints after three ECO rounds, all inside the block (step and class clock gates, resolver queue counts)
    * - hold
-     - met at every corner in both revisions
+     - met at every corner in both revisions (+0.035 ns base, +0.050 ns ECO revision, fast corner)
    * - slew and capacitance
-     - base 2 pins at 1.015 ns at the slow corner, ECO 2 pins at 1.022 ns, all inside the block; one SRAM output 0.77 fF over its 64 fF limit
+     - within every limit in both revisions; the worst SRAM output at 62.87 fF of its 64 fF
    * - clock insertion and skew
-     - ``core_clk`` 2.989 ns in the base (2.990 ns in the ECO revision) against 2.7 ns; skew 0.682 ns (0.682 ns in the ECO revision) against 0.6 ns; ``axil_clk`` within both limits
+     - ``core_clk`` 2.989 ns in both revisions against 2.7 ns; skew 0.682 ns (0.684 ns in the ECO revision) against 0.6 ns; ``axil_clk`` within both limits

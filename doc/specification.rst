@@ -309,7 +309,14 @@ The post-route stage then extracts its reroute in a second pass and repeats the 
 New and resized cells are legalized with two free sites on each side (flow/padding.tcl), so that the router reaches their pins.
 The leaf delays that mend skew-caused hold are refused where the leaf's registers would see the clock later than 2.65 ns at the slow corner, 50 ps inside the insertion limit.
 
+A final pass (flow/final_pass.tcl) follows the post-route stage and reads that stage's own extraction, after its last reroute.
+Every signal net with a pin within 2% of its slew or capacitance limit at any corner gets the same strong buffer or repeater; the pins are read from the full ``report_check_types`` listing, since its ``-violators`` form left out SRAM outputs that broke their capacitance limit (flow/electrical.tcl).
+An endpoint with less than 30 ps of setup slack gets its capture clock delayed: small buffers (sg13g2_buf_1) go one at a time between the clock pin of its register or clock gate and the clock net, while setup there gains, the paths that the cell (or the registers below a gate) launches keep 30 ps, hold into the cell and those registers keeps 50 ps at every corner, no sink comes after 2.65 ns and the clock-pin slew stays within 150 ps (flow/capture_skew.tcl).
+The slots' step clock gates are the case it is for: their clock pins sit high in the tree, 0.88 ns before the gated offer registers that launch their enables (review item T2).
+In the final database 9 cells carry 10 such buffers (runs/final_pass.rst).
+
 An ECO round keeps the tree's topology and sizes clock buffers instead (flow/clock_skew.tcl): a pad on the launch clock path of a failing endpoint becomes stronger and the last buffer before its capture weaker, where the worse of setup into and out of the registers below gains, hold into them keeps its margin, no sink arrives after 2.65 ns or before the tree's earliest sink, the slew at the clock pins stays within 150 ps at every corner, the slow one included, and neither of the buffer's nets spans more than 300 um, since a resized cell's nets are routed again.
 
 The base keeps no setup margin beyond these for the ECO.
-At 7.27 ns the repaired base misses by 0.405 ns at 149 endpoints (runs/post_route_fourth_pass.rst, run E), and one ECO round recovers it to -0.260 ns at 32; what is left is the step gate class, whose skew the ECO's sizes cannot change much, so the remaining headroom has to come from the base's placement and tree.
+At 7.27 ns the final base misses by 0.266 ns at 148 endpoints in the flow's extraction (runs/final_pass.rst); ECO round 1 recovers it to -0.137 ns at 20 endpoints in sign-off, and rounds 2 and 3 to -0.083 and -0.071 ns in the flow's extraction. What is left ends mostly at the clock gates of the slots' steps and of the resolver's queue classes, whose capture clock the ECO may not delay, so the remaining headroom has to come from the base's placement and tree.
+

@@ -498,6 +498,16 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 0 router violations; sign-off drc, routing, antenna and lvs pass; SIGNOFF PASS xeng
      - 1.53761e+06 (sign-off cell_area_um2)
      - final_pass.rst
+   * - ECO rounds 1 to 3 on the final pass's database (e045a5c; ECO_ROUNDS = 3 from 44c7146); eco.odb
+     - three rounds rerouted and extracted; ECO sign-off (OPEN on slack); own checks (clock check fails)
+     - -0.071 (at 7.27; -0.070947 sign-off)
+     - -0.071, -0.224, 9 (sign-off); round 1 alone -0.137, -0.898, 20 (sign-off)
+     - -0.224
+     - +0.050 (fast)
+     - 0
+     - 0 router violations; sign-off drc, routing, antenna, lvs, frozen and equiv pass
+     - 1.5365e+06 (sign-off cell_area_um2)
+     - final_pass.rst
    * - flow checks on bad inputs
      - each stops where intended
      -

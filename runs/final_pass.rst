@@ -80,8 +80,8 @@ Base sign-off
 -------------
 
 ``make -o ... signoff-base SIGNOFF_ARGS=--record`` on the GDS of this database, twice.
-The first run (05:47 to 06:24 UTC) passed every check item except the two pending rows that nothing failed under any more (``fail pending/*: nothing fails under the pending row xeng:slack``, and the same for xeng:electrical): SIGNOFF FAIL, 27 passed.
-The rows xeng:slack and xeng:electrical left signoff/pending, and the second run (06:43 to 07:20 UTC) gave:
+The first run (from 05:47 UTC) passed every check item except the two pending rows that nothing failed under any more (``fail pending/*: nothing fails under the pending row xeng:slack``, and the same for xeng:electrical): SIGNOFF FAIL, 27 passed.
+The rows xeng:slack and xeng:electrical left signoff/pending, and the second run (06:32 to 07:09 UTC) gave:
 
 .. code-block:: text
 
@@ -117,8 +117,8 @@ ECO round 1 on the new final database
 The worst endpoints at 7.27 ns after the round are the step gates of ``g_slot[3]`` (-0.137 ns), ``[5]``, ``[9]`` and ``[11]``, the resolver queue counts and entry_free, and the resolver's class gates.
 The ECO keeps the tree's topology, so it cannot add the capture delay that closed the base; only what the base carries helps it.
 
-The ECO revision's sign-off run started beside the base's second run and was killed by the kernel's out-of-memory killer (its Python process at 12 GB, with the base's run and ECO round 2 beside it) after its electrical check had passed and while its slack check reported setup -0.13668 ns at the slow corner (u_slots.g_generator[1].double_q to the g_slot[3] step gate, 20 endpoints).
-It was run again alone (07:08 to 07:47 UTC, ``make -o ... signoff-eco SIGNOFF_ARGS=--record``):
+The ECO revision's sign-off run started beside the base's second run and was killed by the kernel's out-of-memory killer (its Python process at 12 GB, beside the base's run and the start of ECO round 2) after its electrical check had passed and while its slack check reported setup -0.13668 ns at the slow corner (u_slots.g_generator[1].double_q to the g_slot[3] step gate, 20 endpoints).
+It was run again alone (07:10 to 07:47 UTC, ``make -o ... signoff-eco SIGNOFF_ARGS=--record``):
 
 .. code-block:: text
 
@@ -133,9 +133,52 @@ It was run again alone (07:08 to 07:47 UTC, ``make -o ... signoff-eco SIGNOFF_AR
 
 runs/signoff.csv holds this run's figures for xeng_eco.
 
+ECO rounds 2 and 3, and the revision's sign-off
+-----------------------------------------------
+
+Rounds 2 and 3 are the same script on the round before (``make -o ... build/flow/eco_round2.odb``, then ``eco_round3.odb``, eight threads); both read the full listing before and after their reroute and found nothing to mend after it.
+
+.. code-block:: text
+
+   round   changed in the round   slow setup at 7.27 ns (flow extraction)   hold fast
+   1       299                    -0.137, TNS -1.198, 25 (scan_en paths included)   +0.050
+   2        82                    -0.083, TNS -0.415, 14                    +0.050
+   3        48                    -0.071, TNS -0.224,  9                    +0.050
+
+Round 2 of the older base had made the revision worse (runs/post_route_fourth_pass.rst); on this base each round gained, and the revision now takes all three (``ECO_ROUNDS = 3``, commit 44c7146).
+Its sign-off (``make -o build/flow/post_route.odb signoff-eco SIGNOFF_ARGS=--record``, 07:53 to 08:26 UTC):
+
+.. code-block:: text
+
+   SIGNOFF OPEN xeng_eco (not signed off): 29 passed; open: slack
+
+   setup, func, slow       -0.070947 ns  u_slots.offer_valid[2] to the g_slot[3] step gate;
+                           9 of 20,249 endpoints miss, 0.2238 ns in all
+                           (then g_queue[3] write_count[0] -0.055, a g_queue[2] class gate -0.044,
+                            g_queue[0] write_count[0] -0.027, the g_slot[10] step gate -0.011, ...)
+   hold, func, fast        +0.050169 ns
+   slew, capacitance       0 pins over; worst _174118_/A 0.978 ns, g_bank[5] B_DOUT[28] 62.38 fF
+   clock-pin slew, typ     59.2 ps (at most 150)
+   frozen, equiv           every item passes
+   power, workload, typ    112.0 mW (estimate); IR drop VDD 0.106%, VSS 0.083%
+
+runs/signoff.csv holds this run's figures for xeng_eco.
+
+Own checks
+----------
+
+``make -o build/flow/post_route.odb own-checks`` on both final databases (08:31 to 08:53 UTC): floorplan and scan-chain check, four-state reset, scan shift through all eight chains on both revisions, the equivalence of each of the three rounds (``make eco-equiv``) and the ECO count pass; each also failed its bad input.
+The ECO count: 120 of 97,014 instances changed in the three rounds together (0.124% against 3%): 9 added, 111 resized, 71 moved, no flop added, no clock net with another driver or loads.
+The clock check fails on both revisions:
+
+.. code-block:: text
+
+   base   core_clk 9,729 sinks, insertion 2.306 to 2.989 ns, skew 0.682 ns; axil_clk 2.533 to 2.562 ns, skew 0.030 ns
+   ECO    core_clk 9,729 sinks, insertion 2.305 to 2.989 ns, skew 0.684 ns; axil_clk 2.533 to 2.562 ns, skew 0.030 ns
+
 What this does not close
 ------------------------
 
 - The clock tree's insertion and skew: the stage does not move the latest sinks (own check, see runs/README.rst).
-- The ECO revision's setup at 7.27 ns.
+- The ECO revision's setup at 7.27 ns (-0.071 ns at 9 endpoints after three rounds).
 - A trial of the capture delay with a target of 0.33 ns at 7.58 ns (what 7.27 ns needs, plus the margin) on the same post-route database, timed without routing (scratch session, not kept): 128 cells delayed by 163 buffers, 87 buffers taken out; at 7.58 ns setup +0.032 ns, hold +0.034 ns fast; at 7.27 ns -0.279 ns, TNS -7.699 ns, 73 endpoints not from scan_en. The worst, the ``g_slot[3]`` gate, is held back by hold into its registers (0.048 ns after a second buffer), so the ECO's worst slack would not gain; it was not taken.
