@@ -176,6 +176,11 @@ The clock check fails on both revisions:
    base   core_clk 9,729 sinks, insertion 2.306 to 2.989 ns, skew 0.682 ns; axil_clk 2.533 to 2.562 ns, skew 0.030 ns
    ECO    core_clk 9,729 sinks, insertion 2.305 to 2.989 ns, skew 0.684 ns; axil_clk 2.533 to 2.562 ns, skew 0.030 ns
 
+Views
+-----
+
+``make -o build/flow/post_route.odb views`` rebuilt the hand-off views of both revisions from these databases (08:59 to 09:35 UTC): CHECK VIEWS PASS on each (326 signal pins and 2 supply pins, three Liberty models), the same pin order in both, and the check failed on its two bad inputs.
+
 What this does not close
 ------------------------
 
