@@ -71,7 +71,7 @@ The die outline above is what that netlist and the 50% starting utilization give
 ## Tools
 
 The flow needs the tools installed on the build machine: Yosys (with read_slang), OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform ($FLOW_HOME), the IHP SG13G2 PDK ($PDK_ROOT), Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
-Sign-off is the installed command `signoff`, configured in `signoff/xeng.toml` for the base and `signoff/xeng_eco.toml` for the ECO revision; the project needs it and does not carry it. Both configurations name their database through `database` under `[vars]` (final for the base, eco for the ECO revision), so that `-D database=NAME` with `--only` checks another database of build/flow, as the ECO rounds' equivalence and the electrical trial do.
+Sign-off is the installed command `signoff`, configured in `signoff/xeng.toml` for the base and `signoff/xeng_eco.toml` for the ECO revision; the project needs it and does not carry it. Both configurations name their database through `database` under `[vars]` (final for the base, eco for the ECO revision), so that `-D database=NAME` with `--only` checks another database of build/flow, as the ECO rounds' equivalence does.
 
 ## Test
 
