@@ -76,6 +76,8 @@ so the wired buffers delay their clock by 28 to 45 ps more than the stage estima
 
 Worst setup endpoints after the stage, slow corner: the queue counts ``g_queue[0]``, ``[6]`` write_count (+0.035 ns), then the ``g_slot[3]`` step gate (+0.046 ns).
 
+A second run of the same stage command from the same post-route database into a folder of its own (``FLOW_DIR=/var/cache/xeng-repro``, 09:11 to 09:51 UTC, commit 9e1b4c5's flow scripts, which equal e045a5c's) wrote a final_pass.odb byte-identical to this one (cmp), and the same SPEF apart from its date line; so the stage repeats at its pinned thread count, as the earlier stages did in the release run.
+
 Base sign-off
 -------------
 
