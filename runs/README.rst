@@ -508,6 +508,16 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 0 router violations; sign-off drc, routing, antenna, lvs, frozen and equiv pass
      - 1.5365e+06 (sign-off cell_area_um2)
      - final_pass.rst
+   * - make signoff from a clean checkout of 7a9c6ea (stage databases copied; no stage rebuilt)
+     - both whole sign-offs and the own checks
+     - +0.035 (+0.034523 sign-off); ECO -0.070947 at 7.27
+     - ECO: -0.071, -0.224, 9 (sign-off)
+     - 0; ECO -0.224
+     - +0.035 (fast); ECO +0.050
+     - 0
+     - SIGNOFF PASS xeng, 28 passed (lock not applicable in the clone, passed alone); xeng_eco OPEN on slack; clock check fails on both
+     - 1.53761e+06 (sign-off cell_area_um2)
+     - signoff_clean_7a9c6ea.rst
    * - flow checks on bad inputs
      - each stops where intended
      -
