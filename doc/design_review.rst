@@ -146,7 +146,7 @@ Figures in the failing cases are that reader's, on the tree built by flow/cts.tc
      - high
      - The insertion budget adds up to exactly 2.7 ns and the gated branch takes 0.77 ns against its 0.60. The latest sink, a dump output register behind its gate, is at 2.769 ns with the platform's clock wire estimate, and at 2.951 ns with 11% more wire resistance.
      - Budget each branch kind from measured stages with margin for extraction; take a stage out of the gated branches.
-     - ``make check-clock-tree`` on the extracted slow SPEF of the routed database
+     - ``make check-clock-tree`` on the extracted slow SPEF of the routed database; runs/tree_on_global_routes.rst (estimate against extraction, balance on global routes)
      - open
    * - T2
      - high

@@ -238,7 +238,7 @@ The tree is built in these stages:
 
 #. A trunk of ``sg13g2_buf_16``, one every 400 um at most, runs north from the pin and then east to the centre of the ungated sinks, about 1.37 mm.
 #. The SRAM clock pins leave the clock net, and each channel's registers hang on an ``sg13g2_buf_16`` at the channel's mouth, since a branch from the band below a bank would have to cross it.
-#. The tree builder (TritonCTS) builds a tree below the trunk's end, below each channel's mouth buffer, below every clock gate and on ``axil_clk``, with buffers at most 400 um apart and leaf clusters of at most 8 sinks within 60 um. It uses the platform's clock wire estimate (2.49 ohm and 0.145 fF per um), which is close to the extracted figures.
+#. The tree builder (TritonCTS) builds a tree below the trunk's end, below each channel's mouth buffer, below every clock gate and on ``axil_clk``, with buffers at most 400 um apart and leaf clusters of at most 8 sinks within 60 um. It uses the platform's clock wire estimate (2.49 ohm and 0.145 fF per um). Over run E's routed tree that estimate and the extraction differ in the mean arrival by 0.16 ns (2.665 against 2.509 ns) and far more branch by branch: estimate minus extraction runs from -0.28 to +0.32 ns over the sinks, with a correlation of 0.33 (runs/tree_on_global_routes.rst).
 #. A net that the builder leaves with more than 8 loads gets copies of its driver, each driving up to 8 of them, so that no load moves a stage deeper.
 #. Each bank's clock pins hang on a leaf of its channel's tree, and the list SRAM's beside the registers wired to its port.
 #. The builder balances each tree on its own, so the channel trees, the gated branches and the SRAM pins end at different latencies. Delay cells (``sg13g2_buf_4``) go in front of the highest clock cell whose whole subtree ends early, and in front of single early sinks, until every sink is within one delay cell of the latest.
@@ -268,7 +268,9 @@ A buffer stage of the tree takes 0.10 to 0.30 ns at these lengths, and a clock g
 
 The gated branch takes 0.17 ns more than its budget, so the latest sink misses 2.7 ns by about 0.07 ns before extraction, and the plan leaves no margin for it (doc/design_review.rst, T1).
 The gate position also costs the enable paths (T2).
-Skew is the spread left by the balance, one delay cell of 0.12 to 0.18 ns, plus what the estimate misses against the extracted parasitics.
+Skew is the spread left by the balance, one delay cell of 0.12 to 0.18 ns, plus what the estimate misses against the extracted parasitics; on run E the second part took the balanced 2.548 to 2.731 ns to 2.306 to 2.989 ns once routed.
+The branches that the route moves most are the long nets of the trunk tree's last level, one ``sg13g2_buf_16`` with six to eight loads over 600 to 1,500 um.
+Balancing again on the global routes' parasitics, which track the extraction with a correlation of 0.85, brought one routed trial to 2.227 to 2.738 ns (skew 0.511 ns), but the balance does not converge while those nets' routes change from one global route to the next (runs/tree_on_global_routes.rst); the tree's structure has to shorten them first.
 The tree is judged by ``scripts/check_clock_tree.tcl`` on the extracted slow-corner SPEF over every register and SRAM clock pin.
 
 Closure

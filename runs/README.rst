@@ -518,6 +518,36 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - SIGNOFF PASS xeng, 28 passed (lock not applicable in the clone, passed alone); xeng_eco OPEN on slack; clock check fails on both
      - 1.53761e+06 (sign-off cell_area_um2)
      - signoff_clean_7a9c6ea.rst
+   * - tree trial 1: balance on global routes before the repair (b874706)
+     - detailed route (0 violations); clock check on the flow's extraction
+     - -0.911 (global route)
+     -
+     -
+     - -0.042 (fast, global route)
+     - 0
+     - core_clk 2.227 to 2.738 ns, skew 0.511 ns (routed, flow's extraction); axil_clk 2.797 to 2.825 ns
+     -
+     - tree_on_global_routes.rst
+   * - tree trial 2: as 1, with a setup rule and the axil_clk trim (1394f6b), not routed
+     - global route
+     - -0.702 (global route)
+     -
+     -
+     - -0.061 (fast, global route)
+     - 0
+     - core_clk 2.160 to 2.782 ns on the global routes
+     -
+     - tree_on_global_routes.rst
+   * - tree trial 3: balance inside the global-route stage (39caf06), not routed
+     - global route
+     - -0.675 (global route)
+     -
+     -
+     - -0.140 (fast, global route)
+     - 0
+     - core_clk 2.209 to 2.681 ns on the global routes (run E: 2.207 to 2.689)
+     -
+     - tree_on_global_routes.rst
    * - flow checks on bad inputs
      - each stops where intended
      -

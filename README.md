@@ -88,6 +88,7 @@ Routes after the first are bounded to 20 passes and 10 after antenna repair (`DR
 `make eco` builds the 137.5 MHz revision from the base's final database in `ECO_ROUNDS` rounds (at most three), proves each round's netlist equivalent to the frozen one (`make eco-equiv`) and counts the changed instances against 3% (`make check-eco-count`).
 `make views` builds the hand-off views of both revisions into build/views (doc/integration.rst, Views) and checks that the LEF, the Liberty models and the pin order agree.
 `python3 scripts/compare_gds.py A.gds B.gds` tells whether two GDS files hold the same layout apart from their date fields (runs/own_checks.rst, GDS comparison).
+`PATHS_DB=DB PATHS_OUT=FILE openroad -exit -no_init scripts/clock_paths.tcl`, with `PATHS_SPEF=SLOW.spef` or `PATHS_PARASITICS=global_routing`, writes every clock sink's arrival and clock path, and `python3 scripts/clock_compare.py A B` compares two such files (runs/tree_on_global_routes.rst); neither is a check.
 `make pictures` draws the placement with the channels and the clock trunk, the clock tree and the congestion map of the last global route into build/flow/pictures, and `make report-periods PERIODS_STAGE=NAME` reports setup at the slow corner at both 7.58 ns and the ECO's 7.27 ns, with hold at the fast corner, for a stage's database.
 `make signoff` rebuilds everything from a clean checkout to both GDS files, runs `signoff run` whole on `signoff/xeng.toml` and then on `signoff/xeng_eco.toml` (both modes, `func` and `shift`, at the slow, typical and fast corners), and then the project's own checks on both final databases: the floorplan and scan-chain check, the four-state reset check, the scan shift simulation through all eight chains, the clock insertion and skew check (`make check-clock-tree`), the ECO's equivalence per round and its instance count. Each own check is also run on a bad input that it must reject (runs/own_checks.rst). Its exit status follows the two verdicts and the own checks.
 
@@ -98,8 +99,8 @@ The ECO level's limits file is generated from the locked limits with the 137.5 M
 The base is signed off; the ECO revision is not, and the own clock check fails on both. Every miss of the last sign-off runs stands in `signoff/pending` with its figure and cause, and the main ones are these.
 
 - The ECO revision misses 7.27 ns after its three rounds by 0.071 ns at 9 endpoints (TNS -0.224 ns): the step clock gate of `g_slot[3]`, resolver queue counts, a class gate of `g_queue[2]` and the `g_slot[10]` step gate. The capture clock of these gates sits high in the tree; the base delays it only as far as its own setup needs and hold into the gates' registers allows, and the ECO may not change the tree's topology (runs/final_pass.rst). Hold is met at every corner in both revisions.
-- `make signoff` would fail: the ECO revision's verdict is OPEN and the own clock check fails on both revisions. The base's verdict is SIGNOFF PASS.
-- Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The latest sinks are gated pairing registers behind a balance pad that the tree's placement estimate put in front of a branch it had as early (runs/post_route_third_pass.rst, The latest clock sink). Taking such pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D); the fix belongs in the base's tree build.
+- `make signoff` from a clean checkout of 7a9c6ea (the stage databases copied in, none rebuilt) ends with exit status 2: the base is SIGNOFF PASS (28 passed; lock, not applicable in the clone's location, passed on its own), the ECO revision is OPEN on slack, and every own check passes but the clock check, on both revisions (runs/signoff_clean_7a9c6ea.rst).
+- Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The tree is balanced on the placement estimate, which differs from the extraction by -0.28 to +0.32 ns sink by sink (correlation 0.33), so the balance pads stand in front of branches that the routes make late (runs/tree_on_global_routes.rst). Balancing again on the global routes' parasitics (correlation 0.85) gave one routed trial 2.227 to 2.738 ns with 0.511 ns of skew, but the balance does not converge while the long nets of the trunk tree's last level (one `sg13g2_buf_16`, six to eight loads over 600 to 1,500 um) route differently each time; no trial is taken into the flow. The next fix is a tree structure with short nets, in flow/cts.tcl. Taking pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D).
 - The routed base's corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um) is the densest place of the block and the cause of the stalled reroutes and of that detour; placement there is the base's next fix.
 - `make signoff` from a clean checkout of 3a82cc7 ran to its end and failed, on the own clock check of both revisions; both sign-off verdicts are OPEN and both `--release` verdicts FAIL (runs/release_1_0.rst).
 - An axil clear that lands just after the core takes a list write turns the write into a read in `xeng_regs`, while the interface note says that an access the core had taken completes (doc/testbench.rst, What is not checked).
