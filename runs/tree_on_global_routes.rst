@@ -99,3 +99,18 @@ What the trials show
 - The balance does not converge: every round routes the whole block again, and the new routes move branches by up to 0.1 to 0.2 ns (trial 1's second round read 2.783 ns after its first had taken out 102 pads; trial 3 ended where run E began). A tree balanced before the global-route repair moved again once the repaired block was routed (trial 2: 2.604 to 2.782 ns).
 - The branches that move are the long nets of the trunk tree's last level, one ``sg13g2_buf_16`` with six to eight loads over 600 to 1,500 um. A balance of any kind stands on those nets' routes; the tree needs a structure in which no clock net spans more than a few hundred micrometres, so that a net's route can change little. That is a change to flow/cts.tcl and has not been tried.
 - None of the trials is taken into the flow. The signed-off databases are unchanged.
+
+The tree builder's options and the long nets
+--------------------------------------------
+
+flow/cts.tcl up to its fanout split, run on run E's placed database with two more options of ``clock_tree_synthesis`` in turn, gave these spans of the buffer-driven clock nets (half-perimeter of each net's cells) and arrivals on the placement estimate before any balance:
+
+.. code-block:: text
+
+   options as in flow/cts.tcl                   2,539 nets; 88 over 400 um, 22 over 600 um; longest clknet_4_11__leaf_core_clk_tap 1,536 um (6 loads); 2.040 to 2.799 ns
+   -sink_clustering_levels 2                    2,601 nets; 96 over 400 um, 28 over 600 um; the same longest net;                          2.081 to 2.799 ns
+   -branching_point_buffers_distance 200        2,893 nets; 65 over 400 um, 22 over 600 um; the same longest net;                          2.656 to 3.495 ns
+
+The long nets are the last level of the tree below the trunk's tap, whose sinks are mostly the 234 clock gates: sixteen ``clknet_4_*__leaf_core_clk_tap`` nets of five or six loads over 795 to 1,536 um, and a few of the register tree.
+Neither option shortens them; the second adds a stage and 0.6 ns.
+Shortening them needs the flow's own buffering below those sixteen drivers (groups of loads within a few hundred micrometres, each behind its own buffer), which has not been tried.
