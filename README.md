@@ -14,7 +14,7 @@ The base is signed off: SIGNOFF PASS on `signoff/xeng.toml`, 29 checks passed, s
 
 ## Targets and results
 
-The base's figures come from its recorded sign-off run on the database of the final pass (flow of e045a5c, runs/final_pass.rst), the ECO revision's from its recorded sign-off run after three ECO rounds on that base. Both databases were built by the Makefile's stages from the same inputs as the release run's up to the post-route stage (runs/release_1_0.rst), with the final pass and the ECO rounds run on top. Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
+The base's figures come from its recorded sign-off run on the database of the final pass (flow of e045a5c, runs/final_pass.rst), the ECO revision's from its recorded sign-off run after three ECO rounds on that base. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 7a9c6ea gave the same figures for both levels (runs/signoff_clean_7a9c6ea.rst). Both databases were built by the Makefile's stages from the same inputs as the release run's up to the post-route stage (runs/release_1_0.rst), with the final pass and the ECO rounds run on top. Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
 
 | target | specification | base, 132 MHz | ECO, 137.5 MHz | run |
 |---|---|---|---|---|
