@@ -528,6 +528,16 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - core_clk 2.227 to 2.738 ns, skew 0.511 ns (routed, flow's extraction); axil_clk 2.797 to 2.825 ns
      -
      - tree_on_global_routes.rst
+   * - tree trial 1b: trial 1 through the post-route repair with the core pad trim (98bc902)
+     - post-route repair, first pass
+     - -0.672 (routed, before repair; 225 endpoints)
+     -
+     - -43.690 (routed, before repair)
+     - -0.079 (fast, after the first repair pass)
+     - 0
+     - core_clk 2.227 to 2.645 ns after the pad trim, read with the trimmed nets unwired
+     -
+     - tree_on_global_routes.rst
    * - tree trial 2: as 1, with a setup rule and the axil_clk trim (1394f6b), not routed
      - global route
      - -0.702 (global route)

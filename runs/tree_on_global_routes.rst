@@ -92,12 +92,41 @@ Its detailed route ended with 0 violations. The flow's extraction of route_drt.o
 - Global routes against the routed extraction on this tree: correlation 0.825, B - A from +0.004 to +0.274 ns, median +0.086 ns. The stages that moved most are again the long nets of ``clkbuf_4_14__f_core_clk_tap`` (+0.127 ns) and ``clkbuf_4_12__f_core_clk_tap`` (+0.093 to +0.098 ns).
 - Setup read -0.911 ns at the global-route stage against run E's -0.683 ns: the class gates of the resolver's queue 2 lost 0.19 ns of capture clock to a removed pad (``u_resolver.g_queue[2].g_class[0].g_entry[1].u_gate.u_cell/GATE``, required time 8.665 against 8.856 ns), which led to the setup rule of trials 2 and 3.
 
+Trial 1b: trial 1 through the post-route repair
+-----------------------------------------------
+
+Trial 1's routed database went on through flow/post_route.tcl with one change (commit 98bc902, runs/tree_trials/0004): the stage's pad trim (flow/clock_trim.tcl) also takes out pads above core_clk sinks later than 2.6 ns, where setup into their registers keeps its margin, and not only axil_clk's root delays.
+Run E's post-route stage leaves those pads, since a trim of 66 of them on run E's tree let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D).
+``make build/flow/post_route.odb`` at twelve threads from 13:41 UTC; the stage's own lines:
+
+.. code-block:: text
+
+   route: slow setup  WNS  -0.672 ns  TNS  -43.690 ns    225 failing endpoints      (run E: -0.673 ns, -13.330 ns, 79)
+   route: slow hold   WNS   0.028 ns  failing: none
+   route: fast hold   WNS  -0.051 ns  failing: hold 30 (-0.051)                      (run E: -0.080 ns, 67)
+   route: slow slew 875 pins, capacitance 6 pins over the limit                      (run E: 922 and 8)
+   clock trim round 1: core_clk 2.227 to 2.735 ns, axil_clk 2.797 to 2.825 ns
+   clock trim: clock_pad_1 kept, setup into its 1663 sinks -0.515 to -0.692 ns, earliest 2.144 ns
+   clock trim: clock_pad_521 kept, setup into its 5 sinks -0.521 to -0.691 ns, earliest 2.425 ns
+   clock trim: 35 pads removed, 2 kept for setup, 2 axil_clk root delays removed; core_clk 2.227 to 2.645 ns (mean 2.416),
+               axil_clk 2.529 to 2.557 ns (mean 2.550), slow, estimated
+   clock trim: 10 pads on launch paths with less than 0.3 ns of setup slack, 5 removed, 5 kept
+   post_route: 6 leaves launch skew-caused hold misses: {delayed by sg13g2_buf_2} 5 {no room} 1
+   [INFO RSZ-0032] Inserted 146 hold buffers.
+   post_route: 159 nets break the slew or capacitance limit, 159 buffered at their drivers
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   post_route_first: fast hold   WNS  -0.079 ns  failing: hold 60 (-0.079)
+   post_route_first: slow slew 44 pins, capacitance 1 pins over the limit
+
+The trim's figures are read on the extraction with the bypassed pads' nets unwired; the stage routes them again and extracts twice more before its last figures.
+
 What the trials show
 --------------------
 
 - Balancing on the global routes' parasitics rather than the placement estimate took the routed skew within the limit once (trial 1), and the latest sink from 2.981 to 2.738 ns.
 - The balance does not converge: every round routes the whole block again, and the new routes move branches by up to 0.1 to 0.2 ns (trial 1's second round read 2.783 ns after its first had taken out 102 pads; trial 3 ended where run E began). A tree balanced before the global-route repair moved again once the repaired block was routed (trial 2: 2.604 to 2.782 ns).
 - The branches that move are the long nets of the trunk tree's last level, one ``sg13g2_buf_16`` with six to eight loads over 600 to 1,500 um. A balance of any kind stands on those nets' routes; the tree needs a structure in which no clock net spans more than a few hundred micrometres, so that a net's route can change little. That is a change to flow/cts.tcl and has not been tried.
+- On trial 1's routed tree, the post-route trim of 35 pads above the latest sinks read core_clk 2.227 to 2.645 ns (trial 1b), within both limits, before those nets were routed again; whether the reroute keeps that is the next figure to read.
 - None of the trials is taken into the flow. The signed-off databases are unchanged.
 
 The tree builder's options and the long nets
