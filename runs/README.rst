@@ -529,13 +529,13 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      -
      - tree_on_global_routes.rst
    * - tree trial 1b: trial 1 through the post-route repair with the core pad trim (98bc902)
-     - post-route repair, first pass
-     - -0.672 (routed, before repair; 225 endpoints)
-     -
-     - -43.690 (routed, before repair)
-     - -0.079 (fast, after the first repair pass)
+     - post-route repair
+     - -0.144 (flow extraction, 4 endpoints)
+     - -0.445, -12.562, 120 (flow extraction)
+     - -0.365
+     - +0.048 (fast)
      - 0
-     - core_clk 2.227 to 2.645 ns after the pad trim, read with the trimmed nets unwired
+     - routed, no slew or capacitance pin over; clock check: core_clk 2.228 to 2.857 ns, skew 0.629 ns; axil_clk 2.531 to 2.559 ns
      -
      - tree_on_global_routes.rst
    * - tree trial 2: as 1, with a setup rule and the axil_clk trim (1394f6b), not routed

@@ -118,7 +118,28 @@ Run E's post-route stage leaves those pads, since a trim of 66 of them on run E'
    post_route_first: fast hold   WNS  -0.079 ns  failing: hold 60 (-0.079)
    post_route_first: slow slew 44 pins, capacitance 1 pins over the limit
 
-The trim's figures are read on the extraction with the bypassed pads' nets unwired; the stage routes them again and extracts twice more before its last figures.
+The trim's figures are read on the extraction with the bypassed pads' nets unwired; the stage routes them again and extracts twice more before its last figures, at 15:35 UTC:
+
+.. code-block:: text
+
+   post_route: slow setup  WNS  -0.144 ns  TNS   -0.365 ns      4 failing endpoints     (run E: -0.105 ns, -0.209 ns, 5)
+   post_route: fast hold   WNS   0.048 ns  failing: none                               (run E: +0.034 ns)
+   post_route: slow slew 0 pins, capacitance 0 pins over the limit
+   post_route_7.27: slow setup  WNS  -0.445 ns  TNS  -12.562 ns    120 failing endpoints (run E: -0.405 ns, -16.515 ns, 149)
+
+scripts/check_clock_tree.tcl on post_route.odb with the stage's slow extraction:
+
+.. code-block:: text
+
+   core_clk: 9729 sinks (17 SRAM clock pins), insertion 2.228 to 2.857 ns, skew 0.629 ns
+   axil_clk: 74 sinks (0 SRAM clock pins), insertion 2.531 to 2.559 ns, skew 0.028 ns
+   FAIL core_clk insertion 2.857 ns at u_gather.g_lane\[0\].g_entry\[10\].g_half\[0\].word_q\[21\]$_DFF_P_/CLK over 2.7 ns
+   FAIL core_clk skew 0.629 ns over 0.6 ns
+
+- axil_clk now meets both limits, and 44 core_clk sinks come after 2.7 ns, against 116 before the stage.
+- The 12 latest (2.80 to 2.86 ns) are the registers of ``u_gather.g_lane[0].g_entry[10].g_half[0]``, whose leaves the stage's skew-caused hold step delayed by ``sg13g2_buf_2`` (0.14 ns; the step's own insertion guard of 2.65 ns read the arrivals before the trimmed nets were routed again).
+- The next 32 sit below ``clock_pad_219``: once the trim had taken three pads off ``clkbuf_4_12__f_core_clk_tap``'s net, the reroute of that net made its stage to ``clock_pad_219`` 0.163 ns slower (0.347 to 0.510 ns), the same long-net effect as above.
+- Against the routed tree before the stage, the sinks whose clock path the stage left alone moved by -0.196 to +0.180 ns, median +0.003 ns (correlation 0.960).
 
 What the trials show
 --------------------
@@ -126,7 +147,7 @@ What the trials show
 - Balancing on the global routes' parasitics rather than the placement estimate took the routed skew within the limit once (trial 1), and the latest sink from 2.981 to 2.738 ns.
 - The balance does not converge: every round routes the whole block again, and the new routes move branches by up to 0.1 to 0.2 ns (trial 1's second round read 2.783 ns after its first had taken out 102 pads; trial 3 ended where run E began). A tree balanced before the global-route repair moved again once the repaired block was routed (trial 2: 2.604 to 2.782 ns).
 - The branches that move are the long nets of the trunk tree's last level, one ``sg13g2_buf_16`` with six to eight loads over 600 to 1,500 um. A balance of any kind stands on those nets' routes; the tree needs a structure in which no clock net spans more than a few hundred micrometres, so that a net's route can change little. That is a change to flow/cts.tcl and has not been tried.
-- On trial 1's routed tree, the post-route trim of 35 pads above the latest sinks read core_clk 2.227 to 2.645 ns (trial 1b), within both limits, before those nets were routed again; whether the reroute keeps that is the next figure to read.
+- On trial 1's routed tree, the post-route trim of 35 pads above the latest sinks read core_clk 2.227 to 2.645 ns (trial 1b) before those nets were routed again, and 2.228 to 2.857 ns (skew 0.629 ns) after the stage: the reroute of a trimmed long net and the stage's own leaf delays undid most of it. That is the best whole post-route tree so far (run E: 2.308 to 2.981 ns, 0.673 ns), with setup at -0.144 ns against run E's -0.105 ns.
 - None of the trials is taken into the flow. The signed-off databases are unchanged.
 
 The tree builder's options and the long nets

@@ -100,7 +100,7 @@ The base is signed off; the ECO revision is not, and the own clock check fails o
 
 - The ECO revision misses 7.27 ns after its three rounds by 0.071 ns at 9 endpoints (TNS -0.224 ns): the step clock gate of `g_slot[3]`, resolver queue counts, a class gate of `g_queue[2]` and the `g_slot[10]` step gate. The capture clock of these gates sits high in the tree; the base delays it only as far as its own setup needs and hold into the gates' registers allows, and the ECO may not change the tree's topology (runs/final_pass.rst). Hold is met at every corner in both revisions.
 - `make signoff` from a clean checkout of 7a9c6ea (the stage databases copied in, none rebuilt) ends with exit status 2: the base is SIGNOFF PASS (28 passed; lock, not applicable in the clone's location, passed on its own), the ECO revision is OPEN on slack, and every own check passes but the clock check, on both revisions (runs/signoff_clean_7a9c6ea.rst).
-- Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The tree is balanced on the placement estimate, which differs from the extraction by -0.28 to +0.32 ns sink by sink (correlation 0.33), so the balance pads stand in front of branches that the routes make late (runs/tree_on_global_routes.rst). Balancing again on the global routes' parasitics (correlation 0.85) gave one routed trial 2.227 to 2.738 ns with 0.511 ns of skew, but the balance does not converge while the long nets of the trunk tree's last level (one `sg13g2_buf_16`, six to eight loads over 600 to 1,500 um) route differently each time; no trial is taken into the flow. The next fix is a tree structure with short nets, in flow/cts.tcl. Taking pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D).
+- Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The tree is balanced on the placement estimate, which differs from the extraction by -0.28 to +0.32 ns sink by sink (correlation 0.33), so the balance pads stand in front of branches that the routes make late (runs/tree_on_global_routes.rst). Balancing again on the global routes' parasitics (correlation 0.85) gave one routed trial 2.227 to 2.738 ns with 0.511 ns of skew, and 2.228 to 2.857 ns with 0.629 ns after its post-route repair, but the balance does not converge while the long nets of the trunk tree's last level (one `sg13g2_buf_16`, six to eight loads over 600 to 1,500 um) route differently each time; no trial is taken into the flow. The next fix is a tree structure with short nets, in flow/cts.tcl. Taking pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D).
 - The routed base's corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um) is the densest place of the block and the cause of the stalled reroutes and of that detour; placement there is the base's next fix.
 - `make signoff` from a clean checkout of 3a82cc7 ran to its end and failed, on the own clock check of both revisions; both sign-off verdicts are OPEN and both `--release` verdicts FAIL (runs/release_1_0.rst).
 - An axil clear that lands just after the core takes a list write turns the write into a read in `xeng_regs`, while the interface note says that an access the core had taken completes (doc/testbench.rst, What is not checked).
