@@ -2,7 +2,7 @@ The clock tree balanced on global routes
 ========================================
 
 The clock check fails on both signed-off revisions: core_clk insertion 2.306 to 2.989 ns, skew 0.682 ns, against 2.7 and 0.6 ns (runs/signoff_clean_7a9c6ea.rst).
-This record finds why the balance of flow/cts.tcl leaves that spread, and tries three ways of balancing the tree on the global routes instead.
+This record finds why the balance of flow/cts.tcl leaves that spread, and balances the tree on the global routes instead in four trials (1, 1b, 2 and 3).
 The trials ran on copies of run E's databases in build folders of their own; the signed-off databases and their flow (7a9c6ea) are unchanged.
 
 Where the spread comes from
@@ -153,7 +153,7 @@ What the trials show
 The tree builder's options and the long nets
 --------------------------------------------
 
-flow/cts.tcl up to its fanout split, run on run E's placed database with two more options of ``clock_tree_synthesis`` in turn, gave these spans of the buffer-driven clock nets (half-perimeter of each net's cells) and arrivals on the placement estimate before any balance:
+flow/cts.tcl up to its fanout split, run on run E's placed database at one thread, as it stands and with two more options of ``clock_tree_synthesis`` in turn, gave these spans of the buffer-driven clock nets (half-perimeter of each net's cells) and arrivals on the placement estimate before any balance:
 
 .. code-block:: text
 
