@@ -245,18 +245,24 @@ SCAN_DB ?= $(BUILD)/route.odb
 SCAN_CASES = scan_cut_chain scan_swap_scd
 .PHONY: check-scan check-reset-x
 
-check-scan: $(SCAN_DB)
+# The run on the database and the runs on its bad copies are independent, so make -j runs them
+# side by side.
+SCAN_BAD_TARGETS = $(addprefix check-scan-,$(SCAN_CASES))
+.PHONY: check-scan-good $(SCAN_BAD_TARGETS)
+check-scan: check-scan-good $(SCAN_BAD_TARGETS)
+	@echo "scan_shift: passes on $(SCAN_DB), fails on $(SCAN_CASES)"
+check-scan-good: $(SCAN_DB)
 	@mkdir -p $(CHECKS)
 	SCAN_DB=$(SCAN_DB) SCAN_WORK=$(CHECKS)/scan python3 scripts/scan_shift.py
-	for case in $(SCAN_CASES); do \
-		SCAN_DB=$(SCAN_DB) BAD_DB=$(CHECKS)/$$case.odb openroad -exit -no_init -threads 1 \
-			tests/cases/$$case.tcl > $(CHECKS)/$$case.log 2>&1 || exit 1; \
-		if SCAN_DB=$(CHECKS)/$$case.odb SCAN_WORK=$(CHECKS)/$$case python3 scripts/scan_shift.py \
-			> $(CHECKS)/$$case.out 2>&1; then echo "scan_shift passed $$case"; exit 1; fi; \
-		grep -qE '^chain [0-7]: .*FAIL|^scan flops on no chain' $(CHECKS)/$$case.out \
-			|| { echo "scan_shift did not reach its verdict on $$case"; exit 1; }; \
-	done
-	@echo "scan_shift: passes on $(SCAN_DB), fails on $(SCAN_CASES)"
+$(SCAN_BAD_TARGETS): check-scan-%: $(SCAN_DB)
+	@mkdir -p $(CHECKS)
+	SCAN_DB=$(SCAN_DB) BAD_DB=$(CHECKS)/$*.odb openroad -exit -no_init -threads 1 \
+		tests/cases/$*.tcl > $(CHECKS)/$*.log 2>&1
+	if SCAN_DB=$(CHECKS)/$*.odb SCAN_WORK=$(CHECKS)/$* python3 scripts/scan_shift.py \
+		> $(CHECKS)/$*.out 2>&1; then echo "scan_shift passed $*"; exit 1; fi
+	grep -qE '^chain [0-7]: .*FAIL|^scan flops on no chain' $(CHECKS)/$*.out \
+		|| { echo "scan_shift did not reach its verdict on $*"; exit 1; }
+	@echo "scan_shift: fails on $*, made from $(SCAN_DB)"
 
 check-reset-x:
 	@mkdir -p $(CHECKS)
@@ -425,8 +431,8 @@ own-checks:
 	rm -f $(CHECKS)/own_failed
 	$(MAKE) check-floorplan || echo check-floorplan >> $(CHECKS)/own_failed
 	$(MAKE) check-reset-x || echo check-reset-x >> $(CHECKS)/own_failed
-	$(MAKE) check-scan SCAN_DB=$(BUILD)/final.odb || echo "check-scan final" >> $(CHECKS)/own_failed
-	$(MAKE) check-scan SCAN_DB=$(BUILD)/eco.odb || echo "check-scan eco" >> $(CHECKS)/own_failed
+	$(MAKE) -j 3 check-scan SCAN_DB=$(BUILD)/final.odb || echo "check-scan final" >> $(CHECKS)/own_failed
+	$(MAKE) -j 3 check-scan SCAN_DB=$(BUILD)/eco.odb || echo "check-scan eco" >> $(CHECKS)/own_failed
 	$(MAKE) check-clock-tree CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		|| echo "check-clock-tree final" >> $(CHECKS)/own_failed
 	cp $(CHECKS)/clock_tree.rpt $(CHECKS)/clock_tree_final.rpt
@@ -450,9 +456,8 @@ signoff: signoff-base signoff-eco
 cell-count:
 	REPORT=build/checks/cells_by_unit.txt yosys -q -c scripts/count_cells.tcl
 
-# The bench and mutants run beside the flow, which takes four threads.
+# The bench and mutants (eight jobs) and the small checks run beside the flow (eight threads
+# in global placement); the early sign-off and the three scan-shift runs then run side by side.
 test:
-	$(MAKE) model-test check-clears check-reset-x check-eco-config
-	$(MAKE) -j 2 signoff-function flow-ci
-	$(MAKE) signoff-early
-	$(MAKE) check-scan SCAN_DB=$(BUILD)/stitch.odb
+	$(MAKE) -j 6 model-test check-clears check-reset-x check-eco-config signoff-function flow-ci
+	$(MAKE) -j 4 signoff-early check-scan SCAN_DB=$(BUILD)/stitch.odb
