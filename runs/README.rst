@@ -568,3 +568,13 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      -
      -
      - flow_checks.rst
+   * - make test on clean clones of 49b6d80 (targets one after another) and of the commit that runs its checks side by side
+     - synthesis to stitch with the test command's checks; 1,788 s in .ci/run (global placement 23.9 min)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_time.rst
