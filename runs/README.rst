@@ -568,7 +568,7 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      -
      -
      - flow_checks.rst
-   * - make test on clean clones of 49b6d80 (targets one after another) and of the commit that runs its checks side by side
+   * - make test on clean clones of 49b6d80 (targets one after another) and of b5e7efb, which runs its checks side by side
      - synthesis to stitch with the test command's checks; 1,788 s in .ci/run (global placement 23.9 min)
      -
      -
@@ -578,3 +578,23 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      -
      -
      - ci_time.rst
+   * - ECO sizing probe on round 2 of e045a5c (scripts/eco_size_probe.tcl, PROBE_ROUND=3)
+     - round 3's steps up to its sizing pass, not routed
+     -
+     - sizing pass's own timing +0.031; same sizes on the extraction -0.064; round 3's extraction -0.071
+     -
+     -
+     -
+     -
+     -
+     - eco_estimate.rst
+   * - ECO trial: sizing timed on the extraction after each pass (runs/eco_trials/0001), round 1 on final.odb of e045a5c; stopped in round 2
+     - round 1 rerouted and extracted
+     -
+     - -0.271, -1.192, 15 (flow extraction; -0.025 before the reroute); e045a5c's round 1 -0.137, -1.198, 25
+     -
+     - +0.050 (fast)
+     -
+     -
+     -
+     - eco_estimate.rst

@@ -45,7 +45,7 @@ What changed
 After the change
 ----------------
 
-``.ci/run`` on a clean clone of the commit that made the change, with an empty environment but PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE, from 17:54 to 18:24 UTC: ``ci: make test passed``, 1,788 s.
+``.ci/run`` on a clean clone of b5e7efb, the commit that made the change, with an empty environment but PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE, from 17:54 to 18:24 UTC: ``ci: make test passed``, 1,788 s.
 Global placement took 23.9 minutes of it, and everything after global placement about 2 minutes (5.4 minutes before the change).
 From about 18:04, probe sessions of the ECO round's timing (four and two threads, then four and four) ran beside it, so the figure is not a quiet machine's.
 

@@ -89,6 +89,7 @@ Routes after the first are bounded to 20 passes and 10 after antenna repair (`DR
 `make views` builds the hand-off views of both revisions into build/views (doc/integration.rst, Views) and checks that the LEF, the Liberty models and the pin order agree.
 `python3 scripts/compare_gds.py A.gds B.gds` tells whether two GDS files hold the same layout apart from their date fields (runs/own_checks.rst, GDS comparison).
 `PATHS_DB=DB PATHS_OUT=FILE openroad -exit -no_init scripts/clock_paths.tcl`, with `PATHS_SPEF=SLOW.spef` or `PATHS_PARASITICS=global_routing`, writes every clock sink's arrival and clock path, and `python3 scripts/clock_compare.py A B` compares two such files (runs/tree_on_global_routes.rst); neither is a check.
+`PROBE_ROUND=N PROBE_OUT=DIR openroad -exit -no_init -threads 4 scripts/eco_size_probe.tcl` repeats ECO round N up to its sizing on the round before's database and reports two step-gate and resolver paths on the extraction, on the sizing's own timing and with the extraction read again after it (runs/eco_estimate.rst); it is a report, not a check.
 `make pictures` draws the placement with the channels and the clock trunk, the clock tree and the congestion map of the last global route into build/flow/pictures, and `make report-periods PERIODS_STAGE=NAME` reports setup at the slow corner at both 7.58 ns and the ECO's 7.27 ns, with hold at the fast corner, for a stage's database.
 `make signoff` rebuilds everything from a clean checkout to both GDS files, runs `signoff run` whole on `signoff/xeng.toml` and then on `signoff/xeng_eco.toml` (both modes, `func` and `shift`, at the slow, typical and fast corners), and then the project's own checks on both final databases: the floorplan and scan-chain check, the four-state reset check, the scan shift simulation through all eight chains, the clock insertion and skew check (`make check-clock-tree`), the ECO's equivalence per round and its instance count. Each own check is also run on a bad input that it must reject (runs/own_checks.rst). Its exit status follows the two verdicts and the own checks.
 
@@ -98,7 +99,7 @@ The ECO level's limits file is generated from the locked limits with the 137.5 M
 
 The base is signed off; the ECO revision is not, and the own clock check fails on both. Every miss of the last sign-off runs stands in `signoff/pending` with its figure and cause, and the main ones are these.
 
-- The ECO revision misses 7.27 ns after its three rounds by 0.071 ns at 9 endpoints (TNS -0.224 ns): the step clock gate of `g_slot[3]`, resolver queue counts, a class gate of `g_queue[2]` and the `g_slot[10]` step gate. The capture clock of these gates sits high in the tree; the base delays it only as far as its own setup needs and hold into the gates' registers allows, and the ECO may not change the tree's topology (runs/final_pass.rst). Hold is met at every corner in both revisions.
+- The ECO revision misses 7.27 ns after its three rounds by 0.071 ns at 9 endpoints (TNS -0.224 ns): the step clock gate of `g_slot[3]`, resolver queue counts, a class gate of `g_queue[2]` and the `g_slot[10]` step gate. The capture clock of these gates sits high in the tree; the base delays it only as far as its own setup needs and hold into the gates' registers allows, and the ECO may not change the tree's topology (runs/final_pass.rst). Each round's sizing counted placement estimates of the nets that it touched, which read 3 to 5 fF below the extraction, as its gain; a trial that times every sizing pass on the extraction reached -0.025 ns before its first reroute and -0.271 ns after it, on nets that the reroute brought back heavier, so it is not in the flow (runs/eco_estimate.rst). Hold is met at every corner in both revisions.
 - `make signoff` from a clean checkout of 7a9c6ea (the stage databases copied in, none rebuilt) ends with exit status 2: the base is SIGNOFF PASS (28 passed; lock, not applicable in the clone's location, passed on its own), the ECO revision is OPEN on slack, and every own check passes but the clock check, on both revisions (runs/signoff_clean_7a9c6ea.rst).
 - Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The tree is balanced on the placement estimate, which differs from the extraction by -0.28 to +0.32 ns sink by sink (correlation 0.33), so the balance pads stand in front of branches that the routes make late (runs/tree_on_global_routes.rst). Balancing again on the global routes' parasitics (correlation 0.85) gave one routed trial 2.227 to 2.738 ns with 0.511 ns of skew, and 2.228 to 2.857 ns with 0.629 ns after its post-route repair, but the balance does not converge while the long nets of the trunk tree's last level (one `sg13g2_buf_16`, six to eight loads over 600 to 1,500 um) route differently each time; no trial is taken into the flow. The next fix is a tree structure with short nets, in flow/cts.tcl. Taking pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D).
 - The routed base's corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um) is the densest place of the block and the cause of the stalled reroutes and of that detour; placement there is the base's next fix.
