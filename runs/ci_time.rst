@@ -6,7 +6,7 @@ Time of the test command
 Where the time goes
 -------------------
 
-Each of the test command's targets run one after the other on a clean clone of 49b6d80, with an empty HOME, from 16:52 to 17:30 UTC on 2026-12-25, nothing else running:
+Each of the test command's targets run one after the other on a clean clone of 49b6d80, with an empty HOME, from 16:52 to 17:30 UTC on 2026-12-25, nothing else running; check-scan, whose first call named a wrong database path, ran again from 17:34 to 17:38 beside the 14-thread placement run below:
 
 .. code-block:: text
 
@@ -21,7 +21,7 @@ Each of the test command's targets run one after the other on a clean clone of 4
    signoff-early        98 s
    check-scan          218 s   (the stitched database and its two bad copies, one after the other)
 
-Global placement takes 26 of the 38 minutes. Its log, read line by line with times during the CI run below, shows where:
+Global placement takes 26 of the 40 minutes. Its log, read line by line with times during the CI run below, shows where:
 
 .. code-block:: text
 
