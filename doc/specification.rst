@@ -320,5 +320,5 @@ In the final database 9 cells carry 10 such buffers (runs/final_pass.rst).
 An ECO round keeps the tree's topology and sizes clock buffers instead (flow/clock_skew.tcl): a pad on the launch clock path of a failing endpoint becomes stronger and the last buffer before its capture weaker, where the worse of setup into and out of the registers below gains, hold into them keeps its margin, no sink arrives after 2.65 ns or before the tree's earliest sink, the slew at the clock pins stays within 150 ps at every corner, the slow one included, and neither of the buffer's nets spans more than 300 um, since a resized cell's nets are routed again.
 
 The base keeps no setup margin beyond these for the ECO.
-At 7.27 ns the final base misses by 0.266 ns at 148 endpoints in the flow's extraction (runs/final_pass.rst); ECO round 1 recovers it to -0.137 ns at 20 endpoints in sign-off, and rounds 2 and 3 to -0.083 and -0.071 ns in the flow's extraction. What is left ends mostly at the clock gates of the slots' steps and of the resolver's queue classes, whose capture clock the ECO may not delay, so the remaining headroom has to come from the base's placement and tree.
+At 7.27 ns the final base misses by 0.266 ns at 148 endpoints in the flow's extraction (runs/final_pass.rst); With each sizing pass timed on the extraction and no pin swaps (flow/eco_round.tcl, runs/eco_estimate.rst), ECO round 1 recovers it to -0.069 ns at 6 endpoints in the flow's extraction, round 2 to -0.009 ns at the step clock gate of ``g_slot[3]``, and round 3 to +0.031 ns. The rounds of e045a5c, which counted the resizer's placement estimates of the nets they touched and swapped pins, had ended at -0.071 ns. The last endpoints are the clock gates of the slots' steps, whose capture clock the ECO may not delay, so the base leaves the ECO about 30 ps.
 

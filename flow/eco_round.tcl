@@ -72,11 +72,29 @@ size_clock_buffers_for_setup $hold_margin [expr {2.7 - 0.05}] $core_early 0.15 3
 step_done "clock buffer sizes"
 
 # SETUP
-# Sizing and pin swaps first, on every violating endpoint. Rebuffering and cloning build their
-# trees from global routes that a routed database has only as they follow its wires
-# (RSZ-0074), and removing a buffer could undo a hold repair of the base.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -verbose
+# Sizing first, on every violating endpoint. Rebuffering and cloning build their trees from
+# global routes that a routed database has only as they follow its wires (RSZ-0074), and
+# removing a buffer could undo a hold repair of the base.
+# The resizer times each net of a resized cell on its placement estimate from then on, which
+# reads lower than the extraction: round 3 of e045a5c read WNS +0.031 ns after its sizing
+# pass, the same sizes on the extracted wires -0.064 ns, and the round's own extraction after
+# the reroute -0.071 ns (runs/eco_estimate.rst). Sizing moves no wire, so after each pass the
+# extraction that the round started from is read again, which times the new sizes with the
+# extracted wires, and the next pass starts from there, until setup meets the margin or a pass
+# gains less than 1 ps. Pin swaps are left out: a swapped pin takes its net to another pin,
+# which the reroute brought back heavier (runs/eco_estimate.rst).
+set extracted_wns [sta::worst_slack -max -corner slow]
+for {set pass 1} {$pass <= 5 && $extracted_wns < $setup_margin} {incr pass} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -skip_pin_swap -verbose
+    read_parasitics $previous
+    set last_wns $extracted_wns
+    set extracted_wns [sta::worst_slack -max -corner slow]
+    puts [format "%s: setup by sizing, pass %d: slow WNS %.3f ns on the extraction" $stage_name $pass $extracted_wns]
+    if {$extracted_wns < $last_wns + 0.001} {
+        break
+    }
+}
 step_done "setup by sizing"
 
 # Then, on the paths that sizing left, buffers on data nets, estimated from placement as the
@@ -84,7 +102,7 @@ step_done "setup by sizing"
 if {[sta::worst_slack -max -corner slow] < 0} {
     est::set_parasitics_src placement
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning \
-        -skip_buffer_removal -verbose
+        -skip_buffer_removal -skip_pin_swap -verbose
     step_done "setup by buffers"
 }
 

@@ -598,3 +598,13 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      -
      -
      - eco_estimate.rst
+   * - ECO trial 2: sizing timed on the extraction, no pin swaps (d7f3da8 on the trial branch; now flow/eco_round.tcl), three rounds on final.odb of e045a5c; eco.odb
+     - three rounds rerouted and extracted; GDS; equivalence and instance count; ECO sign-off
+     - +0.031 (at 7.27; +0.030514 sign-off)
+     - rounds 1 to 3: -0.069, -0.323, 6; -0.009, -0.009, 1; +0.031, 0, 0 (flow extraction)
+     - 0
+     - +0.050 (fast; +0.050169 sign-off)
+     - 0
+     - 0 router violations; sign-off drc, routing, antenna, lvs, frozen and equiv pass; SIGNOFF FAIL only on the pending row xeng_eco:slack, now removed
+     - 1.5366e+06 (sign-off cell_area_um2)
+     - eco_estimate.rst

@@ -10,30 +10,30 @@ Its planned size of about 33,000 standard cells was corrected by trial synthesis
 The placement of the closure runs (runs/closure.rst): SRAMs, cell density, the channel fences and the clock trunk.
 
 Two revisions share the pins and the outline: the base at 132 MHz and a timing ECO of it at 137.5 MHz (flow/eco_round.tcl, signoff/xeng_eco.toml).
-The base is signed off: SIGNOFF PASS on `signoff/xeng.toml`, 29 checks passed, setup +0.035 ns and hold +0.035 ns, on the database of the final pass (flow/final_pass.tcl, commit e045a5c; runs/final_pass.rst). The ECO revision (three rounds) is open on setup at 7.27 ns (-0.071 ns at 9 endpoints), and the core clock tree misses its insertion and skew limits in both (own check). Release 1.0 (commit 3a82cc7, below) came before the final pass and has neither level signed off.
+The base is signed off: SIGNOFF PASS on `signoff/xeng.toml`, 29 checks passed, setup +0.035 ns and hold +0.035 ns, on the database of the final pass (flow/final_pass.tcl, commit e045a5c; runs/final_pass.rst). The ECO revision (three rounds of flow/eco_round.tcl, sizing timed on the extraction, no pin swaps) meets 7.27 ns: its whole sign-off run passed 29 checks with setup +0.031 ns and hold +0.050 ns and failed only on the pending row of that setup miss, which had nothing left to fail and is now removed (runs/eco_estimate.rst). The core clock tree misses its insertion and skew limits in both (own check). Release 1.0 (commit 3a82cc7, below) came before the final pass and has neither level signed off.
 
 ## Targets and results
 
-The base's figures come from its recorded sign-off run on the database of the final pass (flow of e045a5c, runs/final_pass.rst), the ECO revision's from its recorded sign-off run after three ECO rounds on that base. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 7a9c6ea gave the same figures for both levels (runs/signoff_clean_7a9c6ea.rst). Both databases were built by the Makefile's stages from the same inputs as the release run's up to the post-route stage (runs/release_1_0.rst), with the final pass and the ECO rounds run on top. Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
+The base's figures come from its recorded sign-off run on the database of the final pass (flow of e045a5c, runs/final_pass.rst), the ECO revision's from its recorded sign-off run after three ECO rounds of the present flow/eco_round.tcl on that base (runs/eco_estimate.rst). `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 7a9c6ea gave the same figures for the base and for the ECO revision of that time (runs/signoff_clean_7a9c6ea.rst). Both databases were built by the Makefile's stages from the same inputs as the release run's up to the post-route stage (runs/release_1_0.rst), with the final pass and the ECO rounds run on top. Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
 
 | target | specification | base, 132 MHz | ECO, 137.5 MHz | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF OPEN, 29 passed; open: slack | runs/final_pass.rst |
-| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS +0.035 ns (0 of 20,249 endpoints fail); hold met at every corner and in both modes (+0.035 ns fast) | after 3 rounds: setup WNS -0.071 ns, 9 of 20,249 endpoints, TNS -0.224 ns; hold met (+0.050 ns fast) | runs/final_pass.rst |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 29 passed; the one failure is the pending row xeng_eco:slack with nothing left to fail, now removed | runs/eco_estimate.rst |
+| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS +0.035 ns (0 of 20,249 endpoints fail); hold met at every corner and in both modes (+0.035 ns fast) | after 3 rounds: setup WNS +0.031 ns, no endpoint fails; hold met (+0.050 ns fast) | runs/final_pass.rst, runs/eco_estimate.rst |
 | fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | same RTL | doc/testbench.rst |
 | standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 97,017 signal nets routed | 120 instances changed in three rounds | runs/synthesis_n12.rst, sign-off |
 | die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2 | frozen | flow/floorplan.tcl |
 | clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.306 to 2.989 ns, axil_clk 2.533 to 2.562 ns (own check, sign-off SPEF) | core_clk 2.305 to 2.989 ns, axil_clk 2.533 to 2.562 ns (own check) | own check, runs/final_pass.rst |
 | clock skew | at most 0.6 ns | 0.682 ns core_clk, 0.030 ns axil_clk (own check) | 0.684 ns core_clk, 0.030 ns axil_clk (own check) | own check |
-| slew, capacitance | 1 ns, Liberty limits | 0 pins over; worst slew 0.978 ns, worst capacitance 62.87 fF of 64 fF (SRAM output) | 0 pins over; worst slew 0.978 ns, worst capacitance 62.38 fF | runs/final_pass.rst |
+| slew, capacitance | 1 ns, Liberty limits | 0 pins over; worst slew 0.978 ns, worst capacitance 62.87 fF of 64 fF (SRAM output) | 0 pins over; worst slew 0.978 ns, worst capacitance 62.38 fF (sign-off after the present rounds) | runs/final_pass.rst |
 | clock-pin slew | at most 150 ps, typical corner | 56.7 ps | 59.2 ps | sign-off clocks check |
 | routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean, 0 antennas | the same; frozen items and equivalence pass | runs/final_pass.rst |
 | scan shift | all eight chains | pass (9,786 scan flops) | pass (9,786 scan flops) | own check |
 | line and branch coverage | 90% | 100% of lines, 99.3% of branches | same RTL | sign-off coverage check |
 | mutants | 26 of 30 | 26 of 30 (18 of 20 in control logic) | same RTL | sign-off mutants check, doc/testbench.rst |
-| power on the workload | | 107.8 mW (typical corner, estimate) | 112.0 mW (typical corner, estimate) | sign-off power check |
+| power on the workload | | 107.8 mW (typical corner, estimate) | 112.0 mW (typical corner, estimate; 111.98 after the present rounds) | sign-off power check |
 | static IR drop | 3% per rail | 0.102% (1.22 mV) | 0.106% (1.27 mV) | sign-off ir check |
-| ECO changes | at most 3% of instances, no flop added, each round equivalent | | three rounds: 120 of 97,014 instances (0.124%; 9 added, 111 resized, 71 moved), no flop added, each round equivalent (make eco-equiv) | own checks |
+| ECO changes | at most 3% of instances, no flop added, each round equivalent | | three rounds: 132 of 97,014 instances (0.136%; 11 added, 121 resized, 83 moved), no flop added, each round equivalent (make eco-equiv) | own checks |
 
 ## Release 1.0
 
@@ -97,9 +97,9 @@ The ECO level's limits file is generated from the locked limits with the 137.5 M
 
 ## Open items
 
-The base is signed off; the ECO revision is not, and the own clock check fails on both. Every miss of the last sign-off runs stands in `signoff/pending` with its figure and cause, and the main ones are these.
+The base is signed off. The ECO revision meets 7.27 ns; its last whole sign-off run failed only on the pending row of that setup miss, now removed, and has not been repeated without it. The own clock check fails on both. Every miss of the last sign-off runs stands in `signoff/pending` with its figure and cause, and the main ones are these.
 
-- The ECO revision misses 7.27 ns after its three rounds by 0.071 ns at 9 endpoints (TNS -0.224 ns): the step clock gate of `g_slot[3]`, resolver queue counts, a class gate of `g_queue[2]` and the `g_slot[10]` step gate. The capture clock of these gates sits high in the tree; the base delays it only as far as its own setup needs and hold into the gates' registers allows, and the ECO may not change the tree's topology (runs/final_pass.rst). Each round's sizing counted placement estimates of the nets that it touched, which read 3 to 5 fF below the extraction, as its gain; a trial that times every sizing pass on the extraction reached -0.025 ns before its first reroute and -0.271 ns after it, on nets that the reroute brought back heavier, so it is not in the flow (runs/eco_estimate.rst). Hold is met at every corner in both revisions.
+- The ECO revision's three rounds, with each sizing pass timed on the extraction and no pin swaps, end at setup +0.031 ns in the sign-off (+0.031 ns in the flow's extraction; rounds 1 and 2 at -0.069 and -0.009 ns). The rounds of e045a5c had counted the resizer's placement estimates of the nets they touched as gain and ended at -0.071 ns (runs/eco_estimate.rst). The last whole sign-off run of the ECO revision ends SIGNOFF FAIL only because the pending row xeng_eco:slack had nothing left to fail; the row is removed, and the whole run without it has not been made yet.
 - `make signoff` from a clean checkout of 7a9c6ea (the stage databases copied in, none rebuilt) ends with exit status 2: the base is SIGNOFF PASS (28 passed; lock, not applicable in the clone's location, passed on its own), the ECO revision is OPEN on slack, and every own check passes but the clock check, on both revisions (runs/signoff_clean_7a9c6ea.rst).
 - Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The tree is balanced on the placement estimate, which differs from the extraction by -0.28 to +0.32 ns sink by sink (correlation 0.33), so the balance pads stand in front of branches that the routes make late (runs/tree_on_global_routes.rst). Balancing again on the global routes' parasitics (correlation 0.85) gave one routed trial 2.227 to 2.738 ns with 0.511 ns of skew, and 2.228 to 2.857 ns with 0.629 ns after its post-route repair, but the balance does not converge while the long nets of the trunk tree's last level (one `sg13g2_buf_16`, six to eight loads over 600 to 1,500 um) route differently each time; no trial is taken into the flow. The next fix is a tree structure with short nets, in flow/cts.tcl. Taking pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D).
 - The routed base's corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um) is the densest place of the block and the cause of the stalled reroutes and of that detour; placement there is the base's next fix.
