@@ -605,6 +605,6 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 0
      - +0.050 (fast; +0.050169 sign-off)
      - 0
-     - 0 router violations; sign-off drc, routing, antenna, lvs, frozen and equiv pass; SIGNOFF FAIL only on the pending row xeng_eco:slack, now removed
+     - 0 router violations; sign-off drc, routing, antenna, lvs, frozen and equiv pass; SIGNOFF FAIL only on the pending row xeng_eco:slack, then SIGNOFF PASS xeng_eco, 30 passed, with the row removed
      - 1.5366e+06 (sign-off cell_area_um2)
      - eco_estimate.rst

@@ -10,7 +10,7 @@ Its planned size of about 33,000 standard cells was corrected by trial synthesis
 The placement of the closure runs (runs/closure.rst): SRAMs, cell density, the channel fences and the clock trunk.
 
 Two revisions share the pins and the outline: the base at 132 MHz and a timing ECO of it at 137.5 MHz (flow/eco_round.tcl, signoff/xeng_eco.toml).
-The base is signed off: SIGNOFF PASS on `signoff/xeng.toml`, 29 checks passed, setup +0.035 ns and hold +0.035 ns, on the database of the final pass (flow/final_pass.tcl, commit e045a5c; runs/final_pass.rst). The ECO revision (three rounds of flow/eco_round.tcl, sizing timed on the extraction, no pin swaps) meets 7.27 ns: its whole sign-off run passed 29 checks with setup +0.031 ns and hold +0.050 ns and failed only on the pending row of that setup miss, which had nothing left to fail and is now removed (runs/eco_estimate.rst). The core clock tree misses its insertion and skew limits in both (own check). Release 1.0 (commit 3a82cc7, below) came before the final pass and has neither level signed off.
+The base is signed off: SIGNOFF PASS on `signoff/xeng.toml`, 29 checks passed, setup +0.035 ns and hold +0.035 ns, on the database of the final pass (flow/final_pass.tcl, commit e045a5c; runs/final_pass.rst). The ECO revision (three rounds of flow/eco_round.tcl, sizing timed on the extraction, no pin swaps) is signed off too: SIGNOFF PASS on `signoff/xeng_eco.toml`, 30 checks passed, setup +0.031 ns and hold +0.050 ns at 7.27 ns (runs/eco_estimate.rst). The core clock tree misses its insertion and skew limits in both (own check). Release 1.0 (commit 3a82cc7, below) came before the final pass and has neither level signed off.
 
 ## Targets and results
 
@@ -18,7 +18,7 @@ The base's figures come from its recorded sign-off run on the database of the fi
 
 | target | specification | base, 132 MHz | ECO, 137.5 MHz | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 29 passed; the one failure is the pending row xeng_eco:slack with nothing left to fail, now removed | runs/eco_estimate.rst |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | runs/eco_estimate.rst |
 | core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS +0.035 ns (0 of 20,249 endpoints fail); hold met at every corner and in both modes (+0.035 ns fast) | after 3 rounds: setup WNS +0.031 ns, no endpoint fails; hold met (+0.050 ns fast) | runs/final_pass.rst, runs/eco_estimate.rst |
 | fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | same RTL | doc/testbench.rst |
 | standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 97,017 signal nets routed | 120 instances changed in three rounds | runs/synthesis_n12.rst, sign-off |
@@ -49,7 +49,7 @@ That run (runs/release_1_0.rst) is `make signoff SIGNOFF_ARGS=--record` from a c
 The release is not signed off: `make signoff` failed on the own clock check, and both levels' sign-off verdicts are OPEN.
 It goes on from the best routed databases of both revisions, which the run rebuilt byte for byte (the GDS files apart from their date fields), and from the views that `make views` builds from them.
 What is open is listed under Open items below and in signoff/pending.
-After release 1.0 the flow gained the final pass (flow/final_pass.tcl, e045a5c) and the ECO revision its second and third rounds, so both final databases differ from the release's; the base is signed off on its new database (runs/final_pass.rst), and no release has been declared from them. `make signoff` now also tests each verdict line for SIGNOFF PASS (the sign-off's exit code is 0 for OPEN too), and signoff/xeng.toml names its database through a `database` var that defaults to final.
+After release 1.0 the flow gained the final pass (flow/final_pass.tcl, e045a5c) and the ECO revision its second and third rounds, so both final databases differ from the release's; the base is signed off on its new database (runs/final_pass.rst), the ECO revision on the rounds of the present flow/eco_round.tcl (runs/eco_estimate.rst), and no release has been declared from them. `make signoff` now also tests each verdict line for SIGNOFF PASS (the sign-off's exit code is 0 for OPEN too), and signoff/xeng.toml names its database through a `database` var that defaults to final.
 
 ## RTL freeze
 
@@ -97,10 +97,10 @@ The ECO level's limits file is generated from the locked limits with the 137.5 M
 
 ## Open items
 
-The base is signed off. The ECO revision meets 7.27 ns; its last whole sign-off run failed only on the pending row of that setup miss, now removed, and has not been repeated without it. The own clock check fails on both. Every miss of the last sign-off runs stands in `signoff/pending` with its figure and cause, and the main ones are these.
+Both revisions are signed off (SIGNOFF PASS). The own clock check fails on both. Every miss of the last sign-off runs stands in `signoff/pending` with its figure and cause, and the main ones are these.
 
-- The ECO revision's three rounds, with each sizing pass timed on the extraction and no pin swaps, end at setup +0.031 ns in the sign-off (+0.031 ns in the flow's extraction; rounds 1 and 2 at -0.069 and -0.009 ns). The rounds of e045a5c had counted the resizer's placement estimates of the nets they touched as gain and ended at -0.071 ns (runs/eco_estimate.rst). The last whole sign-off run of the ECO revision ends SIGNOFF FAIL only because the pending row xeng_eco:slack had nothing left to fail; the row is removed, and the whole run without it has not been made yet.
-- `make signoff` from a clean checkout of 7a9c6ea (the stage databases copied in, none rebuilt) ends with exit status 2: the base is SIGNOFF PASS (28 passed; lock, not applicable in the clone's location, passed on its own), the ECO revision is OPEN on slack, and every own check passes but the clock check, on both revisions (runs/signoff_clean_7a9c6ea.rst).
+- The ECO revision's three rounds, with each sizing pass timed on the extraction and no pin swaps, end at setup +0.031 ns in the sign-off (+0.031 ns in the flow's extraction; rounds 1 and 2 at -0.069 and -0.009 ns). The rounds of e045a5c had counted the resizer's placement estimates of the nets they touched as gain and ended at -0.071 ns (runs/eco_estimate.rst). Its whole sign-off run after the row of that miss was removed from signoff/pending ends SIGNOFF PASS, 30 passed.
+- `make signoff` from a clean checkout of 7a9c6ea (the stage databases copied in, none rebuilt), before the present ECO rounds, ends with exit status 2: the base is SIGNOFF PASS (28 passed; lock, not applicable in the clone's location, passed on its own), the ECO revision of that time is OPEN on slack, and every own check passes but the clock check, on both revisions (runs/signoff_clean_7a9c6ea.rst).
 - Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The tree is balanced on the placement estimate, which differs from the extraction by -0.28 to +0.32 ns sink by sink (correlation 0.33), so the balance pads stand in front of branches that the routes make late (runs/tree_on_global_routes.rst). Balancing again on the global routes' parasitics (correlation 0.85) gave one routed trial 2.227 to 2.738 ns with 0.511 ns of skew, and 2.228 to 2.857 ns with 0.629 ns after its post-route repair, but the balance does not converge while the long nets of the trunk tree's last level (one `sg13g2_buf_16`, six to eight loads over 600 to 1,500 um) route differently each time; no trial is taken into the flow. The next fix is a tree structure with short nets, in flow/cts.tcl. Taking pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D).
 - The routed base's corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um) is the densest place of the block and the cause of the stalled reroutes and of that detour; placement there is the base's next fix.
 - `make signoff` from a clean checkout of 3a82cc7 ran to its end and failed, on the own clock check of both revisions; both sign-off verdicts are OPEN and both `--release` verdicts FAIL (runs/release_1_0.rst).
