@@ -49,4 +49,6 @@ After the change
 Global placement took 23.9 minutes of it, and everything after global placement about 2 minutes (5.4 minutes before the change).
 From about 18:04, probe sessions of the ECO round's timing (four and two threads, then four and four) ran beside it, so the figure is not a quiet machine's.
 
+``.ci/run`` on a clean clone of 4ef224e, the same way, from 22:56 to 23:26 UTC with nothing else running: ``ci: make test passed``, 1,753 s.
+
 The command stays about 30 minutes, against the aim of about 20: the time is set by global placement, and the repair inside its first timing-driven iteration cannot be shortened without placing the block differently, which changes the signed-off database. The item stays open in the README.
