@@ -228,15 +228,27 @@ check-floorplan: $(BUILD)/stitch.odb
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
-# The structural check must pass on the RTL and reject the patched copy.
+# The structural checks must pass on the RTL and reject each patched copy: the first case puts an
+# asynchronous clear on a list flop, the others let an asynchronously cleared flop reach the
+# fan-in of the list and request flops.
+CLEARS_CASES = list_enable_async_clear idle_async_set ready_copy_async_clear
 check-clears:
 	@mkdir -p build/checks
 	yosys -c scripts/check_clears.tcl > build/checks/clears.log 2>&1 || { tail -5 build/checks/clears.log; exit 1; }
-	rm -rf build/checks/bad && mkdir -p build/checks/bad && cp -r rtl build/checks/bad/
-	cd build/checks/bad && patch -s -p1 < $(CURDIR)/tests/cases/list_enable_async_clear.patch
-	if RTL_DIR=build/checks/bad/rtl yosys -c scripts/check_clears.tcl > build/checks/clears_bad.log 2>&1; then \
-		echo "check_clears passed a bad input"; exit 1; fi
-	@echo "check_clears: passes on rtl/, fails on the patched copy"
+	python3 scripts/check_fanin.py build/checks/clears.json > build/checks/fanin.log || { cat build/checks/fanin.log; exit 1; }
+	tail -1 build/checks/fanin.log
+	for case in $(CLEARS_CASES); do \
+		bad=build/checks/bad_$$case; \
+		rm -rf $$bad && mkdir -p $$bad && cp -r rtl $$bad/ && \
+		(cd $$bad && patch -s -p1 < $(CURDIR)/tests/cases/$$case.patch) || exit 1; \
+		if RTL_DIR=$$bad/rtl CLEARS_JSON=$$bad/clears.json yosys -c scripts/check_clears.tcl > $$bad/clears.log 2>&1; then \
+			python3 scripts/check_fanin.py $$bad/clears.json > $$bad/fanin.log; \
+			grep -q "^CHECK FAIL fanin" $$bad/fanin.log || { echo "check_fanin passed $$case"; exit 1; }; \
+		else \
+			grep -q "Assertion failed" $$bad/clears.log || { echo "check_clears broke on $$case"; tail -5 $$bad/clears.log; exit 1; }; \
+		fi; \
+	done
+	@echo "check_clears and check_fanin: pass on rtl/, fail on each patched copy"
 
 # SCAN SHIFT AND FOUR-STATE RESET CHECKS
 # Each must pass on the real input and fail, for its own reason, on the bad ones.

@@ -10,6 +10,8 @@ Stimulus
 
 ``core_clk`` runs at the given period and ``axil_clk`` toggles on every rising edge of ``core_clk``, so it runs at half the rate with aligned rising edges.
 Inputs change a quarter period after a rising edge, and all checks sample at the falling edge of ``core_clk``, where the values that the next rising edge takes are stable.
+A core reset can fall after that sample and must then clear the AXI4-Lite READY outputs before the edge.
+The clock process therefore samples them again in the instant before every ``axil_clk`` rising edge, and a transfer that such a fall withdraws is not counted.
 
 The ingest driver takes beats from a queue and presents them with VALID either always, toggling every cycle or at random.
 A beat stays valid until it is taken, also across a core reset, as the channelizer would hold it.
@@ -19,7 +21,7 @@ After every core reset ingest drops beats through the next TLAST, so each run st
 The AXI4-Lite master has one process for the write channels and one for the read channels.
 A run posts an access with its expected response and, for reads, its expected data, and the process presents it, waits for the response and checks it.
 Because the two processes are independent, a read and a write can be presented in the same cycle.
-A reset agent asserts a core or axil reset at a set number of core cycles after a write is accepted, a read is accepted, BVALID rises, an ingest beat is taken or a visibility word is taken, and releases it after a set time.
+A reset agent asserts a core or axil reset at a set number of core cycles after a write is accepted, a read is accepted, BVALID rises, an ingest beat is taken or a visibility word is taken, or at a set time after an ``axil_clk`` edge, and releases it after a set time.
 For the reset sweeps it gives pulses of exactly four core cycles, the minimum, in two forms.
 One falls 0.375 of a period after a rising edge.
 The other is driven by the clock process in the instant of a rising edge: the reset falls after the edge, so the synchronizers see it at that edge while the flops behind them still take it, and it rises before the edge four cycles later, so the synchronizers see the release there.
@@ -123,7 +125,7 @@ The review column names the rows of the review table (design_review.rst) that ea
      - L = 256. Core reset while a visibility is held by m_axis_tready low in the middle of a fill, and a CTRL read in the first cycle after release. TVALID is low during the reset, no word of the cut fills appears, and the next two fills match the model. Then the same sweep as in ``core_reset_ingest``, with each reset 0 to 7 cycles after word 1, 4, 7 or 10 of a fill with L = 48 and m_axis_tready toggling in every third reset, 16 resets in all.
      - R8, R10
    * - ``core_reset_axil``
-     - Core reset 0 to 5 cycles after a list write is accepted, then cutting a register write, a CTRL write, a register read and a list read, each of which must get SLVERR with read data 0. A list read is presented during a reset and one at release. A write address is presented alone across a reset and its data after release. All 256 entries are read back and the registers hold their reset values.
+     - Core reset 0 to 5 cycles after a list write is accepted, then cutting a register write, a CTRL write, a register read and a list read, each of which must get SLVERR with read data 0. A list read is presented during a reset and one at release. A write address is presented alone across a reset and its data after release. All 256 entries are read back and the registers hold their reset values. Then 128 core resets of eight core cycles meet a list access that is presented after an ``axil_clk`` edge A0 with RUN 0 and the slave idle, so that it would be accepted at A2. At each of 64 fall times a LIST[i] write and then a LIST[i] read of the same entry are presented, on 64 entries in all. The falls lie between A0 and A2 in steps of 1/16 of the core period, on odd multiples of 1/32 so that none meets a clock edge, and the first four come before the access is presented. AWREADY, WREADY and ARREADY are sampled at every ``axil_clk`` rising edge from the fall until the release (four edges) and must be low, and no access may be accepted at those edges. After the release the access must be accepted and answered OKAY, the read with the entry and the write changing it. The written entry and both its neighbours are read back, and all 256 entries and the reset values once more at the end.
      - R5, R9, C5
    * - ``axil_reset``
      - Axil reset alone with a write in flight, with a write response held by BREADY low, with a read in flight and as a write is presented. None of these may be answered, and an access in the first cycle after release is served. Fills keep running and registers and list are kept. A list write refused while not IDLE is the last request before a further axil reset with the core IDLE, and it must not be carried out after the reset. Then a sweep of minimum-width axil resets in both forms, 0 to 11 core cycles after the acceptance of a LIST_LENGTH write, a LIST_LENGTH read, a list write and a list read, in IDLE (96 resets). A cut access is answered in full before the reset or not at all, and a cut write leaves the old or the new value. The access in the first cycle after release is a CTRL read, a LIST_LENGTH write of 300 (SLVERR), a list read or a list write, and it must be served exactly. Last, 24 list reads are cut by an edge-aligned pulse at the edge that accepts them, 0 to 23 cycles after the TLAST beat that starts a fill with RUN set, each followed by a CTRL read or a LIST_LENGTH write of 300, and all 24 fills are checked.

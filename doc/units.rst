@@ -22,8 +22,8 @@ Instance names that the flow finds by query:
      - RM_IHPSG13_2P_256x32_c2_bm_bist of bank b, b = 0 to 7
    * - ``u_list.u_sram.u_macro``
      - RM_IHPSG13_1P_256x16_c2_bm_bist
-   * - ``u_core_reset``, ``u_axil_reset``
-     - ``xeng_reset_sync`` of each domain
+   * - ``u_core_reset``, ``u_axil_reset``, ``u_ready_reset``
+     - ``xeng_reset_sync`` of each domain, and of the AXI4-Lite READY outputs
    * - ``u_ingest``, ``u_axil``, ``u_regs``, ``u_list``, ``u_slots``, ``u_resolver``, ``u_gather``, ``g_lane[g].u_lane``, ``u_dump``
      - the units
 
@@ -32,10 +32,13 @@ Resets
 
 ``xeng_reset_sync`` (ports ``clk``, ``reset_in_n``, ``scan_mode``, ``reset_n``, ``clear``) gives two outputs.
 ``reset_n`` falls asynchronously with ``reset_in_n`` and rises two clock edges after it; it drives the asynchronous reset pins of the domain's ordinary flops.
-``clear`` is ``reset_in_n`` inverted and passed through two plain flops, so it rises and falls at clock edges; it is the synchronous clear of the handshake flops and of ``xeng_list``.
+``clear`` is ``reset_in_n`` inverted and passed through two plain flops, so it rises and falls at clock edges.
+``core_clear`` is the synchronous clear of the handshake flops, the registers, the fill sequencing, the busy slots and IDLE in ``xeng_slots``, and of ``xeng_list``.
+No flop with an asynchronous reset reaches the handshake, request or list flops through logic alone, and ``make check-clears`` checks this on the RTL (``scripts/check_fanin.py``).
 With ``scan_mode`` high, ``reset_n`` equals ``reset_in_n`` and ``clear`` equals its inverse.
 
 The top instantiates ``u_core_reset`` (``core_reset_n``, ``core_clear``) and ``u_axil_reset`` (``axil_reset_n``, ``axil_clear``).
+``u_ready_reset`` runs on ``axil_clk`` from ``core_rst_n & axil_rst_n``, and its ``reset_n`` (``ready_reset_n``) clears the READY outputs of ``xeng_axil``. Its ``clear`` is not used.
 ``handshake_clear = core_clear | axil_clear`` is formed once in each domain from a flop of that domain (both clears are flop outputs on related clocks, so each side sees the other's at an ordinary single-cycle path).
 
 Clock gate
@@ -88,11 +91,15 @@ Registers and list
 ------------------
 
 ``xeng_axil`` (axil domain) holds one access and passes it across: ``request_toggle``, ``request_write``, ``request_address[11:0]``, ``request_data[31:0]`` (held until acknowledged), and takes back ``ack_toggle``, ``ack_error``, ``ack_data[31:0]`` (held by the core).
-It also takes ``core_clear`` to hold its READY outputs low and answer SLVERR while the core is in reset.
+Its READY outputs are flops cleared by ``ready_reset_n``, so they fall at the assertion of either reset.
+Copies of them without that clear (``write_ready``, ``read_ready``) load ``request_write``, ``request_address`` and ``request_data``, and ``write_take`` and ``read_take`` take the outcome of each edge from the READY outputs themselves and flip ``request_toggle`` at the next edge.
+``core_clear`` keeps READY low until the release and answers SLVERR for an access in flight.
 
 ``xeng_regs`` holds the core side of the handshake and the registers.
 It gives ``run`` and ``list_length[8:0]`` and takes ``idle`` and ``fill_done`` (pulse) from ``xeng_slots`` and ``drop_event`` and ``dropping`` from ``xeng_ingest``.
+``dropping`` is registered once more before STATUS reads it, because ingest clears it asynchronously.
 List accesses go to ``xeng_list`` as ``list_request`` (pulse), ``list_write``, ``list_index[7:0]``, ``list_write_data[15:0]``, and come back as ``list_done`` (pulse) with ``list_read_data[15:0]``.
+``xeng_list`` keeps ``list_write`` from the cycle of ``list_request``, so an axil clear that comes later cannot turn the write into a read.
 
 ``xeng_list`` fetch port to ``xeng_slots``: ``fetch_start`` (pulse) with ``fetch_length[8:0]``; entries then come in list order on ``entry_valid``, ``entry_ready``, ``entry_index[7:0]``, ``entry_station_a[4:0]``, ``entry_station_b[4:0]``, one per cycle at most.
 Fetch has the SRAM first and list accesses take free cycles.

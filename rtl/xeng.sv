@@ -71,6 +71,9 @@ module xeng #(
   logic core_clear;
   logic axil_reset_n;
   logic axil_clear;
+  logic ready_reset_n;
+  logic ready_reset_in_n;
+  logic ready_unused_clear;
 
   xeng_reset_sync u_core_reset (
       .clk       (core_clk),
@@ -86,6 +89,18 @@ module xeng #(
       .scan_mode (scan_mode),
       .reset_n   (axil_reset_n),
       .clear     (axil_clear)
+  );
+
+  // The AXI4-Lite READY ports fall at the assertion of either reset and rise after both are
+  // released, through a synchronizer of their own in the axil domain.
+  assign ready_reset_in_n = core_rst_n & axil_rst_n;
+
+  xeng_reset_sync u_ready_reset (
+      .clk       (axil_clk),
+      .reset_in_n(ready_reset_in_n),
+      .scan_mode (scan_mode),
+      .reset_n   (ready_reset_n),
+      .clear     (ready_unused_clear)
   );
 
   // INGEST AND BANKS
@@ -152,6 +167,7 @@ module xeng #(
   xeng_axil u_axil (
       .clk            (axil_clk),
       .reset_n        (axil_reset_n),
+      .ready_reset_n  (ready_reset_n),
       .axil_clear     (axil_clear),
       .core_clear     (core_clear),
       .s_axil_awaddr  (s_axil_awaddr),
@@ -185,7 +201,6 @@ module xeng #(
       .PAIR_ENTRIES       (PAIR_ENTRIES)
   ) u_regs (
       .clk            (core_clk),
-      .reset_n        (core_reset_n),
       .core_clear     (core_clear),
       .axil_clear     (axil_clear),
       .request_toggle (request_toggle),
@@ -270,6 +285,7 @@ module xeng #(
   ) u_slots (
       .clk            (core_clk),
       .reset_n        (core_reset_n),
+      .clear          (core_clear),
       .scan_en        (scan_en),
       .run            (run),
       .list_length    (list_length),

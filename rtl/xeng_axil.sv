@@ -2,6 +2,7 @@
 module xeng_axil (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        ready_reset_n,
     input  logic        axil_clear,
     input  logic        core_clear,
     input  logic [11:0] s_axil_awaddr,
@@ -36,10 +37,15 @@ module xeng_axil (
 
   logic write_ready;
   logic read_ready;
-  logic busy;
-  logic idle;
+  logic port_write_ready;
+  logic port_read_ready;
+  logic write_offer;
+  logic read_offer;
   logic write_take;
   logic read_take;
+  logic busy;
+  logic idle;
+  logic ready_next;
   logic handshake_clear;
   logic ack_copy;
   logic ack_arrived;
@@ -48,11 +54,36 @@ module xeng_axil (
   logic respond_read;
   logic response_error;
 
-  assign idle = ~write_ready & ~read_ready & ~busy & ~s_axil_bvalid & ~s_axil_rvalid;
-  assign write_take = write_ready & s_axil_awvalid & s_axil_wvalid;
-  assign read_take = read_ready & s_axil_arvalid;
   assign handshake_clear = axil_clear | core_clear;
+  assign idle = ~write_ready & ~read_ready & ~write_take & ~read_take & ~busy & ~s_axil_bvalid & ~s_axil_rvalid;
+  assign ready_next = idle & ~handshake_clear;
+  assign write_offer = write_ready & s_axil_awvalid & s_axil_wvalid;
+  assign read_offer = read_ready & s_axil_arvalid;
   assign ack_arrived = busy & (ack_copy == request_toggle);
+
+  // The READY ports are cleared at once by either reset, so that none is high at an edge after the
+  // assertion. Copies cleared at clock edges load the request, and the edge's outcome is taken from
+  // the ports by one flop each, so that the master and every request flop see the same handshake.
+  always_ff @(posedge clk or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
+      port_write_ready <= 1'b0;
+      port_read_ready <= 1'b0;
+    end else begin
+      port_write_ready <= ready_next & s_axil_awvalid & s_axil_wvalid;
+      port_read_ready <= ready_next & s_axil_arvalid & ~(s_axil_awvalid & s_axil_wvalid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_ready <= ready_next & s_axil_awvalid & s_axil_wvalid;
+    read_ready <= ready_next & s_axil_arvalid & ~(s_axil_awvalid & s_axil_wvalid);
+    write_take <= port_write_ready & s_axil_awvalid & s_axil_wvalid;
+    read_take <= port_read_ready & s_axil_arvalid;
+  end
+
+  assign s_axil_awready = port_write_ready;
+  assign s_axil_wready = port_write_ready;
+  assign s_axil_arready = port_read_ready;
 
   // A core reset answers the access in flight here, whether it was just taken or already passed on.
   assign finish = busy & (core_clear | ack_arrived);
@@ -62,32 +93,22 @@ module xeng_axil (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      write_ready <= 1'b0;
-      read_ready <= 1'b0;
       busy <= 1'b0;
-    end else begin
-      write_ready <= idle & ~core_clear & s_axil_awvalid & s_axil_wvalid;
-      read_ready <= idle & ~core_clear & s_axil_arvalid & ~(s_axil_awvalid & s_axil_wvalid);
-      if (write_take | read_take) begin
-        busy <= ~core_clear;
-      end else if (finish) begin
-        busy <= 1'b0;
-      end
+    end else if (write_take | read_take) begin
+      busy <= ~core_clear;
+    end else if (finish) begin
+      busy <= 1'b0;
     end
   end
-
-  assign s_axil_awready = write_ready;
-  assign s_axil_wready = write_ready;
-  assign s_axil_arready = read_ready;
 
   // REQUEST TO CORE
 
   always_ff @(posedge clk) begin
-    if (write_take | read_take) begin
-      request_write <= write_take;
-      request_address <= write_take ? s_axil_awaddr : s_axil_araddr;
+    if (write_offer | read_offer) begin
+      request_write <= write_offer;
+      request_address <= write_offer ? s_axil_awaddr : s_axil_araddr;
     end
-    if (write_take) begin
+    if (write_offer) begin
       request_data <= s_axil_wdata;
     end
   end

@@ -30,6 +30,7 @@ module xeng_list (
   logic [7:0] fetch_address;
   logic [2:0] reads_outstanding;  // issued and not yet taken
   logic       access_pending;
+  logic       access_write;   // kept from the request, which an axil clear can cut
   logic [1:0] access_wait;
   logic       fetch_wants;
   logic       access_turn;
@@ -46,6 +47,7 @@ module xeng_list (
       fetch_address <= 8'd0;
       reads_outstanding <= 3'd0;
       access_pending <= 1'b0;
+      access_write <= 1'b0;
       access_wait <= 2'd0;
     end else begin
       if (fetch_start) begin
@@ -60,6 +62,7 @@ module xeng_list (
 
       if (list_request) begin
         access_pending <= 1'b1;
+        access_write <= list_write;
       end else if (access_turn) begin
         access_pending <= 1'b0;
       end
@@ -86,7 +89,7 @@ module xeng_list (
       sram_write_enable <= 1'b0;
     end else begin
       sram_enable <= fetch_issue | access_turn;
-      sram_write_enable <= access_turn & list_write;
+      sram_write_enable <= access_turn & access_write;
     end
   end
 

@@ -4,7 +4,6 @@ module xeng_regs #(
     parameter int PAIR_ENTRIES = 12
 ) (
     input  logic        clk,
-    input  logic        reset_n,
     input  logic        core_clear,
     input  logic        axil_clear,
     input  logic        request_toggle,
@@ -38,6 +37,7 @@ module xeng_regs #(
 
   logic [15:0] fill_count;
   logic [15:0] dropped_fills;
+  logic        status_dropping;
 
   // HANDSHAKE
 
@@ -73,7 +73,7 @@ module xeng_regs #(
         register_error = request_write & (request_data > LIST_LENGTH_MAX);
       end
       ADDRESS_STATUS: begin
-        register_read_data = {30'h0, dropping, idle};
+        register_read_data = {30'h0, status_dropping, idle};
         register_error = request_write;
       end
       ADDRESS_FILL_COUNT: begin
@@ -134,9 +134,11 @@ module xeng_regs #(
   end
 
   // REGISTERS
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  // The registers and the status copy are cleared at clock edges, because they feed the read data
+  // that crosses back to the slave.
+  always_ff @(posedge clk) begin
+    status_dropping <= dropping;
+    if (core_clear) begin
       run <= 1'b0;
       list_length <= 9'd0;
       fill_count <= 16'd0;

@@ -10,6 +10,7 @@ module xeng_slots #(
 ) (
     input  logic                      clk,
     input  logic                      reset_n,
+    input  logic                      clear,
     input  logic                      scan_en,
 
     // CONTROL
@@ -88,8 +89,10 @@ module xeng_slots #(
 
   logic take_entry;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  // Fetch sequencing, the busy slots and IDLE are cleared at clock edges, because they feed the
+  // list unit and the list write decision.
+  always_ff @(posedge clk) begin
+    if (clear) begin
       fill_take <= 1'b0;
       fetch_start <= 1'b0;
       fetch_length <= 9'd0;
@@ -166,8 +169,8 @@ module xeng_slots #(
   assign entry_ready = ~(&busy) & fetch_busy;
   assign take_entry = entry_valid & entry_ready;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk) begin
+    if (clear) begin
       busy <= '0;
     end else begin
       busy <= (busy | (take_entry ? assign_slot : '0)) & ~slot_free;
@@ -407,8 +410,8 @@ module xeng_slots #(
   end
 
   // IDLE
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk) begin
+    if (clear) begin
       idle <= 1'b1;
     end else begin
       idle <= ~run & ~fetch_busy & ~(|busy) & (taken == 2'b00) & dump_empty & (done_count == 2'd0) & ~fill_done & ~fill_take;

@@ -11,6 +11,7 @@ yosys read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ
 yosys read_slang {*}[lsort [glob $rtl/*.sv]] --top xeng
 yosys proc
 yosys opt_clean
+yosys write_json [expr {[info exists ::env(CLEARS_JSON)] ? $::env(CLEARS_JSON) : "build/checks/clears.json"}]
 
 set asynchronous {xeng/t:$adff xeng/t:$adffe %u xeng/t:$dffsr %u xeng/t:$dffsre %u xeng/t:$aldff %u xeng/t:$aldffe %u}
 set synchronous {xeng/t:$dff xeng/t:$dffe %u xeng/t:$sdff %u xeng/t:$sdffe %u xeng/t:$sdffce %u}

@@ -95,6 +95,8 @@ module xeng_tb;
     reset_delay = period_ns * 0.375;
     forever begin
       #(period_ns / 2.0);
+      if (!axil_clk)
+        axil_edge_sample();
       if (edge_pulse_left > 0) begin
         edge_pulse_left--;
         if (edge_pulse_left == 0) begin
@@ -376,6 +378,8 @@ module xeng_tb;
   logic [1:0]  b_stalled_resp = '0;
   bit          r_stalled      = 1'b0;
   logic [33:0] r_stalled_data = '0;
+  bit          write_counted  = 1'b0;  // counted as accepted at this sample
+  bit          read_counted   = 1'b0;
 
   always @(negedge core_clk) begin
     if (!axil_clk) begin
@@ -385,6 +389,8 @@ module xeng_tb;
       ar_fire = s_axil_arvalid && s_axil_arready;
       b_fire  = s_axil_bvalid && s_axil_bready;
       r_fire  = s_axil_rvalid && s_axil_rready;
+      write_counted = 1'b0;
+      read_counted = 1'b0;
 
       if (checking) begin
         if (axil_reset_age > RESET_GRACE) begin
@@ -441,10 +447,12 @@ module xeng_tb;
           if (aw_fire || w_fire) begin
             writes_pending++;
             write_accepts++;
+            write_counted = 1'b1;
           end
           if (ar_fire) begin
             reads_pending++;
             read_accepts++;
+            read_counted = 1'b1;
           end
         end
       end
@@ -463,6 +471,37 @@ module xeng_tb;
       r_stalled_data = {s_axil_rresp, s_axil_rdata};
     end
   end
+
+  // AXI4-LITE AT THE EDGE
+  // A core reset can fall between the sample above and the axil_clk edge, and the slave must then
+  // clear READY before the edge. The clock process therefore calls this in the instant before every
+  // axil_clk rising edge. A transfer that the fall withdrew is taken out of the counts again.
+  bit  ready_watch    = 1'b0;  // judge READY at every edge of the core reset
+  int  ready_edges    = 0;
+  int  reset_accepts  = 0;     // transfers at those edges
+  real core_fall_time = 0.0;
+
+  function automatic void axil_edge_sample();
+    if (write_counted && !(s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready)) begin
+      write_counted = 1'b0;
+      writes_pending--;
+      write_accepts--;
+    end
+    if (read_counted && !(s_axil_arvalid && s_axil_arready)) begin
+      read_counted = 1'b0;
+      reads_pending--;
+      read_accepts--;
+    end
+    if (ready_watch && !core_rst_n) begin
+      ready_edges++;
+      if (write_counted || read_counted)
+        reset_accepts++;
+      if (s_axil_awready || s_axil_wready || s_axil_arready)
+        fail($sformatf("AXI4-Lite READY high (AWREADY %b, WREADY %b, ARREADY %b) at the axil_clk edge %0.3f ns %s",
+                       s_axil_awready, s_axil_wready, s_axil_arready, $realtime - core_fall_time,
+                       "after the core reset assertion"));
+    end
+  endfunction
 
   // READY PATTERNS
   int output_ready_mode     = READY_ALWAYS;
@@ -866,6 +905,7 @@ module xeng_tb;
   // RESETS
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
+    core_fall_time = $realtime;
     scoreboard_reset();
   endtask
 
@@ -907,6 +947,7 @@ module xeng_tb;
   int reset_hold     = 12;  // core cycles, negative to leave the reset asserted
   int reset_mark     = 0;
   int reset_style    = 0;
+  real reset_fall    = -1.0;  // ns after the edge, negative for 0.375 of a period
 
   // PULSE_RELEASE_AT_DRIVE releases at the next axil drive point after the hold. PULSE_EXACT falls
   // 0.375 of a period after an edge and lasts exactly the hold. PULSE_AT_EDGE is edge-aligned.
@@ -915,12 +956,14 @@ module xeng_tb;
   localparam int PULSE_AT_EDGE          = 2;
 
   task automatic arm_reset(input int domain, input int trigger, input int offset, input int hold,
-                           input int style = PULSE_RELEASE_AT_DRIVE, input int mark = 0);
+                           input int style = PULSE_RELEASE_AT_DRIVE, input int mark = 0,
+                           input real fall = -1.0);
     reset_domain = domain;
     reset_trigger = trigger;
     reset_offset = offset;
     reset_hold = hold;
     reset_style = style;
+    reset_fall = fall;
     if (trigger == AT_BEAT || trigger == AT_WORD)
       reset_mark = mark;
     else
@@ -980,7 +1023,7 @@ module xeng_tb;
       @(posedge core_clk);
     end
     repeat (reset_offset) @(posedge core_clk);
-    #(reset_delay);
+    #(reset_fall < 0.0 ? reset_delay : reset_fall);
     if (reset_domain == CORE_RESET)
       core_reset_assert();
     else
@@ -1393,6 +1436,37 @@ module xeng_tb;
       fail($sformatf("write presented by hand: %s", response_text(last_bresp)));
   endtask
 
+  // Waits for a read presented by hand to be accepted and answered OKAY with the expected data.
+  task automatic wait_read_handshake(input logic [31:0] expected);
+    int accepts;
+    int responses;
+    int waited;
+    accepts = read_accepts;
+    responses = r_count;
+    waited = 0;
+    while (read_accepts == accepts) begin
+      at_axil_drive();
+      waited++;
+      if (waited > AXIL_TIMEOUT) begin
+        fail($sformatf("read of %h presented by hand never accepted", s_axil_araddr));
+        finish_run();
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    waited = 0;
+    while (r_count == responses) begin
+      at_axil_drive();
+      waited++;
+      if (waited > AXIL_TIMEOUT) begin
+        fail($sformatf("read of %h presented by hand got no response", s_axil_araddr));
+        finish_run();
+      end
+    end
+    if (last_rresp !== OKAY || last_rdata !== expected)
+      fail($sformatf("read of %h presented by hand: %s %h, expected OKAY %h", s_axil_araddr,
+                     response_text(last_rresp), last_rdata, expected));
+  endtask
+
   // An access is cut d core cycles after the edge that accepted it. At d = 0 the core cannot have
   // served it yet, so SLVERR is required. Later it may have completed, and then OKAY is allowed.
   task automatic run_core_reset_axil();
@@ -1469,6 +1543,80 @@ module xeng_tb;
     check_list(index + 1);
 
     // every entry survived
+    for (int i = 0; i < 256; i++)
+      check_list(i);
+    check_reset_values();
+  endtask
+
+  // RUN: CORE RESET AGAINST A PRESENTED ACCESS
+  // With RUN 0 and the slave idle, a list access is presented at the drive point after axil edge A0,
+  // so that it would be accepted at A2, and a core reset of eight core cycles falls fall ns after A0.
+  // The access is held like a master would hold it, until it is accepted.
+  localparam int PRESENTED_RESET_HOLD = 8;  // core cycles
+
+  task automatic present_across_core_reset(input bit write, input int index, input real fall);
+    logic [15:0] entry;
+    logic [11:0] address;
+    string       kind;
+
+    address = LIST_BASE + 12'(4 * index);
+    kind = write ? "write" : "read";
+    // differs from both values that a cut write may have left
+    entry = list_shadow[index] ^ 16'h0421;
+
+    at_axil_drive();
+    if (writes_pending + reads_pending != 0)
+      fail("bench: slave not idle before a presented access");
+    arm_reset(CORE_RESET, AT_AXIL_EDGE, 0, PRESENTED_RESET_HOLD, PULSE_EXACT, 0, fall);
+    ready_edges = 0;
+    reset_accepts = 0;
+    ready_watch = 1'b1;
+
+    // access presented after A0
+    at_axil_drive();
+    if (write) begin
+      s_axil_awaddr = address;
+      s_axil_wdata = {16'h0, entry};
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      wait_write_handshake();
+    end else begin
+      s_axil_araddr = address;
+      s_axil_arvalid = 1'b1;
+      wait_read_handshake({16'h0, list_shadow[index]});
+    end
+
+    // READY judged at every axil edge of the reset
+    wait_reset_done();
+    ready_watch = 1'b0;
+    if (ready_edges != PRESENTED_RESET_HOLD / 2)
+      fail($sformatf("bench: READY judged at %0d axil edges of the core reset, expected %0d", ready_edges,
+                     PRESENTED_RESET_HOLD / 2));
+    if (reset_accepts != 0)
+      fail($sformatf("LIST[%0d] %s accepted during a core reset that fell %0.3f ns after A0", index, kind, fall));
+
+    // the written entry changed, its neighbours did not
+    if (write) begin
+      list_shadow[index] = entry;
+      list_other[index] = entry;
+      check_list(index);
+      check_list((index + 255) % 256);
+      check_list((index + 1) % 256);
+    end
+  endtask
+
+  // Falls lie on odd multiples of a 32nd of the core period, so none meets a clock edge, and step
+  // through the two axil cycles from A0 to A2 by a 16th of the period.
+  task automatic run_presented_access_sweep();
+    int  index;
+    real fall;
+    for (int step = 0; step < 64; step++) begin
+      fall = real'(2 * step + 1) * period_ns / 32.0;
+      index = (29 * step + 7) % 256;
+      present_across_core_reset(1'b1, index, fall);
+      present_across_core_reset(1'b0, index, fall);
+    end
     for (int i = 0; i < 256; i++)
       check_list(i);
     check_reset_values();
@@ -2068,6 +2216,12 @@ module xeng_tb;
   initial begin
     wait (run_number == 7);
     run_core_reset_axil();
+    sweep_start = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 7 && sweep_start);
+    run_presented_access_sweep();
     run_done = 1'b1;
   end
 
