@@ -103,9 +103,9 @@ Bench runs are named by their ``+test=`` argument (doc/testbench.rst).
    * - C2
      - high
      - An asynchronous reset clears the two sides of the handshake a fraction of a nanosecond apart, and a clock edge between them sees a false request; the same race can corrupt a list SRAM write.
-     - Both resets also pass through plain two-flop synchronizers, whose outputs clear the handshake flops and the list unit at clock edges.
-     - structure of ``xeng_reset_sync`` and ``xeng_list`` (no asynchronous reset on the handshake or list flops); zero-delay simulation cannot show the race
-     - structural check passed (1a3a19f); the race itself cannot be shown in zero-delay simulation
+     - Both resets also pass through plain two-flop synchronizers, whose outputs clear the handshake flops and the list unit at clock edges. No flop with an asynchronous reset reaches the handshake, request or list flops through logic alone: the request flops load from copies of the AXI4-Lite READY flops that are cleared at clock edges, the outcome of each accepting edge is taken from the READY outputs by one flop per channel, and IDLE, the fill sequencing and the registers are cleared at clock edges.
+     - ``make check-clears``: scripts/check_clears.tcl (no asynchronous reset on the handshake or list flops) and scripts/check_fanin.py (no asynchronously reset flop or reset port in their fan-in through logic), each failing on its bad copies; zero-delay simulation cannot show the race
+     - both checks pass (82b62ba). The fan-in check failed on the RTL of c31a817 with 31 paths, among them ``write_ready`` and ``read_ready`` into the request flops and IDLE into the list request (runs/reset_crossing.rst)
    * - C3
      - medium
      - After an early TLAST the plan drops through the next TLAST, so one short fill also costs the following good fill.

@@ -5,7 +5,11 @@ These notes are for the chip top that places four XENG blocks, one per sub-band.
 Each block is one flat level, ``xeng``, 2332.32 x 1674.54 um, with nine kit SRAMs inside.
 Two revisions are delivered from the same pins and outline: the base at 132 MHz, for the prototype boards, and the ECO revision at 137.5 MHz.
 ``make views`` builds the hand-off views of both from their routed databases (see Views below).
-Release 1.0, commit 3a82cc7, delivered both revisions with neither signed off (runs/release_1_0.rst). The databases of the current flow add the final pass to the base and three ECO rounds to the ECO revision: the base is signed off (SIGNOFF PASS), the ECO revision is open on setup at 7.27 ns (runs/final_pass.rst). The views below are built from these databases.
+Neither revision is signed off, which takes one ``make signoff`` from a clean checkout with SIGNOFF PASS at both levels and the own checks passing.
+The RTL changed at 82b62ba (reset assertion and the AXI4-Lite crossing, runs/reset_crossing.rst), and its layout is not yet built, so every layout figure in these notes is of the RTL of c31a817.
+On that RTL the base's sign-off run gave SIGNOFF PASS on the database of the final pass (runs/final_pass.rst) and the ECO revision's gave SIGNOFF PASS after three rounds of the present flow/eco_round.tcl (runs/eco_estimate.rst), and the own clock check failed on both.
+Release 1.0, commit 3a82cc7, delivered both revisions with neither signed off (runs/release_1_0.rst).
+The last recorded ``make views`` run built the views of release 1.0's databases (runs/post_route_fourth_pass.rst, Views); no views run is recorded on the later databases or on the present RTL.
 
 Clocks
 ------
@@ -50,7 +54,7 @@ The block's insertion delay, measured from each clock pin on the extracted slow-
      - 2.533 to 2.562 ns, skew 0.030 ns
      - 2.533 to 2.562 ns, skew 0.030 ns
 
-The base figures come from the base's final database and the SPEF of its recorded sign-off run, the ECO figures from the database after three ECO rounds and the SPEF of its sign-off run (runs/final_pass.rst).
+The base figures come from the base's final database and the SPEF of its recorded sign-off run, the ECO figures from the database after three ECO rounds and the SPEF of its sign-off run (runs/final_pass.rst, runs/eco_estimate.rst).
 The base's sign-off gives mean arrivals of 2.39 ns (``core_clk``) and 2.428 ns (``axil_clk``) at the slow corner, counted over the port registers.
 The base's final pass put small buffers in front of the clock pins of 9 cells that missed setup, among them the step clock gates of ``g_slot[7]``, ``[3]``, ``[9]`` and ``[11]`` (runs/final_pass.rst). The ECO rounds keep the tree's topology but resize some of its buffers for setup, so some registers see the clock later than in the base.
 
@@ -68,9 +72,9 @@ Resets
 * The channelizer may keep streaming through a core reset.
   After the reset the block drops beats through the next TLAST and counts the fill in DROPPED_FILLS.
 * A core reset alone empties the datapath and returns the registers to their reset values, but keeps the baseline list.
-  It answers an AXI4-Lite access that it cuts with SLVERR and read data 0.
+  The AXI4-Lite READY outputs are low from the assertion until the release, and an access that the core had not answered is answered with SLVERR and read data 0.
 * An ``axil_rst_n`` alone clears only the AXI4-Lite slave, and a response in flight is dropped.
-  An access that the core had already taken completes in the core, one that it had not is dropped, and neither gets a response (doc/interface.rst, Resets).
+  An access that the slave accepted before the assertion completes in the core, none is accepted during the reset, and neither gets a response (doc/interface.rst, Resets).
 
 Ports and timing budgets
 ------------------------
@@ -187,7 +191,7 @@ Their clock-to-output arcs came out earlier than a timing report of the same pat
 Open items
 ----------
 
-The base is signed off; the ECO revision's sign-off is OPEN on setup, and the own clock check fails on both (runs/final_pass.rst). signoff/pending lists every open item with its figure, and these matter at the top:
+Neither revision is signed off, and the present RTL has no layout yet. The figures below are of the RTL of c31a817. signoff/pending lists every open item with its figure, and these matter at the top:
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +201,7 @@ The base is signed off; the ECO revision's sign-off is OPEN on setup, and the ow
    * - setup, base at 7.58 ns
      - met: +0.035 ns at the slow corner (sign-off)
    * - setup, ECO revision at 7.27 ns
-     - -0.071 ns at 9 endpoints after three ECO rounds, all inside the block (step and class clock gates, resolver queue counts)
+     - met: +0.031 ns at the slow corner after three ECO rounds (sign-off, runs/eco_estimate.rst)
    * - hold
      - met at every corner in both revisions (+0.035 ns base, +0.050 ns ECO revision, fast corner)
    * - slew and capacitance

@@ -172,7 +172,9 @@ A sample is {imaginary [15:8], real [7:0]}, both two's complement.
 ``s_axis_tlast`` must be high on beat 255 and on no other beat.
 
 Ingest takes a beat whenever ``s_axis_tvalid`` and ``s_axis_tready`` are high.
-``s_axis_tready`` is low while both buffer halves hold fills that are not yet correlated, and during a core reset.
+``s_axis_tready`` is low during a core reset, and while both buffer halves hold fills that are not yet released and the input buffer holds two beats of the next fill.
+``s_axis_tready`` then rises at most ``QUEUE_DEPTH`` + 6 ``core_clk`` cycles after the last visibility of the older fill is first presented.
+Beats held in the input buffer are handled once a half is released, and a TLAST among them is counted in DROPPED_FILLS then.
 
 Framing errors are handled as follows.
 
@@ -190,6 +192,7 @@ Framing errors are handled as follows.
      - every beat is dropped up to and including the next TLAST, then DROPPED_FILLS increments
 
 While beats are dropped ``s_axis_tready`` is high and STATUS.DROPPING is 1.
+After a core reset ``s_axis_tready`` rises at the third ``core_clk`` edge after the release of ``core_rst_n``.
 A TLAST on beat 0 is an early TLAST like any other.
 Because ingest cannot tell whether the channelizer was between fills when a core reset came, the first fill after every core reset is dropped and counted.
 
@@ -256,11 +259,11 @@ The next access is accepted after the previous response has been taken.
    * - 0x00C
      - FILL_COUNT
      - RO
-     - [15:0] fills completed since core reset, modulo 65536. A fill is complete when its last word has been taken, or at its start if L_f = 0
+     - [15:0] fills completed since core reset, modulo 65536. A fill is complete when its last word has been taken, or at its start if L_f = 0. A fill is counted within three ``core_clk`` cycles of its completion
    * - 0x010
      - DROPPED_FILLS
      - RO
-     - [15:0] fills discarded by ingest since core reset, modulo 65536
+     - [15:0] fills discarded by ingest since core reset, modulo 65536. A discard is counted within three ``core_clk`` cycles of the beat that ends it, except a TLAST beat held while both buffer halves are full, which is counted once a half is released
    * - 0x014
      - CONFIG
      - RO
@@ -293,7 +296,7 @@ Autocorrelations (A = B) are legal entries.
    * - read of LIST[i] at any time
      - OKAY, the stored entry
    * - access cut off by a core reset
-     - SLVERR, read data 0; a cut list write leaves its entry with either the old or the new value and every other entry unchanged
+     - SLVERR and read data 0 if the core had not answered it, else its normal response; a cut list write leaves its entry with either the old or the new value and every other entry unchanged
 
 Where requests meet
 -------------------
@@ -305,11 +308,11 @@ Where requests meet
    * - requests
      - outcome
    * - list read against fetch
-     - fetch has the list SRAM first; the read waits for a cycle that fetch leaves free, and always gets one within a few cycles
+     - fetch has the list SRAM first; the read waits for a cycle that fetch leaves free, and waits at most three ``core_clk`` cycles for fetch
    * - list write against fetch
      - cannot meet: a list write is accepted only while IDLE is 1, when fetch is stopped
    * - RUN cleared during a fill
-     - the fill in progress is finished and emitted, no further fill starts, IDLE rises after its last word is taken
+     - the fill in progress is finished and emitted, no further fill starts, IDLE rises within ``QUEUE_DEPTH`` + 3 ``core_clk`` cycles after its last word is taken
    * - LIST_LENGTH written during a fill
      - the fill in progress keeps its length; the new value applies from the next fill start
    * - ingest write and correlator read on one bank
@@ -325,7 +328,7 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain.
-The flops that pass AXI4-Lite accesses between the domains, and every flop that drives the list SRAM or feeds those that do, are cleared at a clock edge by a second synchronizer on each reset, so that neither assertion can cut an access inside a setup or hold window.
+The flops that pass AXI4-Lite accesses between the domains, and every flop that drives the list SRAM or feeds those that do, are cleared at a clock edge by a second synchronizer on each reset, and no flop with an asynchronous reset reaches them through logic alone, so that neither assertion can cut an access inside a setup or hold window.
 
 .. list-table::
    :header-rows: 1
@@ -334,9 +337,9 @@ The flops that pass AXI4-Lite accesses between the domains, and every flop that 
    * - reset
      - effect
    * - ``core_rst_n`` alone
-     - Both buffer halves, the queues, the slots, the pairing buffer, the lanes and the dump are emptied. ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset, so a fill in progress on m_axis ends without TLAST, and the fill sequence number restarts at 0. Registers take their reset values (RUN 0, LIST_LENGTH 0, counters 0). The list contents are kept. Ingest drops beats through the next TLAST after release. The AXI4-Lite slave takes AWREADY, WREADY and ARREADY low within two ``axil_clk`` cycles of the assertion and holds them low until the release, and answers an access that it accepted before they fell with SLVERR and read data 0. The READY flops are cleared through the clear synchronizer, like the handshake flops, because an asynchronous clear could cut an access inside a setup window
+     - Both buffer halves, the queues, the slots, the pairing buffer, the lanes and the dump are emptied. ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset, so a fill in progress on m_axis ends without TLAST, and the fill sequence number restarts at 0. Registers take their reset values (RUN 0, LIST_LENGTH 0, counters 0) by the fourth ``core_clk`` edge after the assertion, since they are cleared at clock edges. The list contents are kept. Ingest drops beats through the next TLAST after release. The AXI4-Lite slave holds AWREADY, WREADY and ARREADY low from the assertion until the release, and raises them at the third ``axil_clk`` edge after the release at the earliest. An access presented during the reset waits and is served after the release. The slave answers an access that the core had not answered with SLVERR and read data 0, and one that the core had answered keeps its normal response. The READY outputs are flops cleared asynchronously by a synchronizer of their own on both resets. Whether an edge accepted an access is taken from those outputs by one flop for each channel, and the request is loaded from copies of the READY flops that are cleared at clock edges, so the master and the request flops see the same outcome
    * - ``axil_rst_n`` alone
-     - The slave's state is cleared: BVALID and RVALID fall and a response in flight is dropped. All READY outputs are low during the reset. Core registers and the list are not reset. An access that the core had already taken completes in the core, one that it had not is dropped, and neither gets a response
+     - The slave's state is cleared: BVALID and RVALID fall and a response in flight is dropped. All READY outputs are low during the reset. Core registers and the list are not reset. An access that the slave accepted before the assertion completes in the core, and none is accepted during the reset; neither gets a response
    * - both
      - as both rows above
 

@@ -73,7 +73,8 @@ Normal operation
 ----------------
 
 Ingest fills one half of every bank while the correlator reads the other half.
-A half becomes full when the last write of its fill has left the write pipeline, and it is released back to ingest once the last read of that fill has been captured at the bank.
+A half becomes full when the last write of its fill has left the write pipeline.
+It is released back to ingest ``QUEUE_DEPTH`` + 2 cycles after the last word pair of its fill is accepted into the bank queues, by which time its last read has been captured.
 Both sides take the halves in strict alternation, starting with half 0 after a core reset.
 
 When RUN is set, a full half is waiting and every list entry of the previous fill has been handed to a slot, a new fill starts.
@@ -145,7 +146,7 @@ Throughput
 ----------
 
 Peak is four word pairs a cycle, eight reads on eight banks, so 256 baselines need 2,048 cycles.
-The specification allows 2,360 cycles for a list that draws equally on every bank with at most one baseline in eight on a single bank, which leaves 13% for conflicts, same-bank pairs and pipeline fill.
+The specification allows 2,360 cycles for a list that draws equally on every bank with at most one baseline in eight on a single bank, counted over the whole list and in any positions, which leaves 13% for conflicts, same-bank pairs and pipeline fill.
 The bench figure ``fill_cycles`` is the largest number of core cycles between consecutive TLAST words while ingest keeps the next fill ready and ``m_axis_tready`` is high, and from the first fill's last ingest beat to its TLAST.
 
 The cycle mode of the reference model (``model/xeng_model.py``) follows the rules above cycle by cycle and gives ``fill_cycles`` for N, Q and the pairing entries.

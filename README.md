@@ -10,17 +10,20 @@ Its planned size of about 33,000 standard cells was corrected by trial synthesis
 The placement of the closure runs (runs/closure.rst): SRAMs, cell density, the channel fences and the clock trunk.
 
 Two revisions share the pins and the outline: the base at 132 MHz and a timing ECO of it at 137.5 MHz (flow/eco_round.tcl, signoff/xeng_eco.toml).
-The base is signed off: SIGNOFF PASS on `signoff/xeng.toml`, 29 checks passed, setup +0.035 ns and hold +0.035 ns, on the database of the final pass (flow/final_pass.tcl, commit e045a5c; runs/final_pass.rst). The ECO revision (three rounds of flow/eco_round.tcl, sizing timed on the extraction, no pin swaps) is signed off too: SIGNOFF PASS on `signoff/xeng_eco.toml`, 30 checks passed, setup +0.031 ns and hold +0.050 ns at 7.27 ns (runs/eco_estimate.rst). The core clock tree misses its insertion and skew limits in both (own check). Release 1.0 (commit 3a82cc7, below) came before the final pass and has neither level signed off.
+
+The design is not signed off. Signed off means one `make signoff` from a clean checkout that gives SIGNOFF PASS at both levels with the project's own checks passing, and no such run has passed: the own clock check has failed on every database built so far, and the present RTL has no routed database yet.
+The RTL changed at 82b62ba for two faults in how a reset assertion reaches the AXI4-Lite front end and the list (runs/reset_crossing.rst), so every layout figure below comes from the RTL of c31a817 and no longer describes rtl/.
+On that RTL, each level's last sign-off verdict was SIGNOFF PASS: the base (29 passed) on the database of the final pass, built by `make` in the project's checkout, and the ECO revision (30 passed) on databases built in a separate build folder from copies of the base's and then copied into the project's build.
 
 ## Targets and results
 
-The base's figures come from its recorded sign-off run on the database of the final pass (flow of e045a5c, runs/final_pass.rst), the ECO revision's from its recorded sign-off run after three ECO rounds of the present flow/eco_round.tcl on that base (runs/eco_estimate.rst). `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 7a9c6ea gave the same figures for the base and for the ECO revision of that time (runs/signoff_clean_7a9c6ea.rst). Both databases were built by the Makefile's stages from the same inputs as the release run's up to the post-route stage (runs/release_1_0.rst), with the final pass and the ECO rounds run on top. Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
+The layout figures are of the RTL of c31a817, not of the present RTL. The base's figures come from its recorded sign-off run on the database of the final pass (flow of e045a5c, runs/final_pass.rst), the ECO revision's from its recorded sign-off run after three ECO rounds of the present flow/eco_round.tcl on that base (runs/eco_estimate.rst). `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 7a9c6ea gave the same figures for the base and for the ECO revision of that time (runs/signoff_clean_7a9c6ea.rst). Both databases were built by the Makefile's stages from the same inputs as the release run's up to the post-route stage (runs/release_1_0.rst), with the final pass and the ECO rounds run on top. Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
 
 | target | specification | base, 132 MHz | ECO, 137.5 MHz | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | runs/eco_estimate.rst |
+| sign-off verdict | SIGNOFF PASS from one `make signoff` on a clean checkout | not signed off; RTL of c31a817: SIGNOFF PASS, 29 passed (checkout's own build) | not signed off; RTL of c31a817: SIGNOFF PASS, 30 passed (databases copied in) | runs/final_pass.rst, runs/eco_estimate.rst |
 | core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS +0.035 ns (0 of 20,249 endpoints fail); hold met at every corner and in both modes (+0.035 ns fast) | after 3 rounds: setup WNS +0.031 ns, no endpoint fails; hold met (+0.050 ns fast) | runs/final_pass.rst, runs/eco_estimate.rst |
-| fill time, balanced list | at most 2,360 cycles | 2,269 cycles, bench `workload` at N = 12 (RTL) | same RTL | doc/testbench.rst |
+| fill time, balanced list | at most 2,360 cycles | 2,207 cycles, bench `workload` at N = 12 (RTL of 82b62ba; 2,269 on the RTL of c31a817) | same RTL | runs/reset_crossing.rst |
 | standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 97,017 signal nets routed | 120 instances changed in three rounds | runs/synthesis_n12.rst, sign-off |
 | die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2 | frozen | flow/floorplan.tcl |
 | clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.306 to 2.989 ns, axil_clk 2.533 to 2.562 ns (own check, sign-off SPEF) | core_clk 2.305 to 2.989 ns, axil_clk 2.533 to 2.562 ns (own check) | own check, runs/final_pass.rst |
@@ -29,8 +32,8 @@ The base's figures come from its recorded sign-off run on the database of the fi
 | clock-pin slew | at most 150 ps, typical corner | 56.7 ps | 59.2 ps | sign-off clocks check |
 | routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean, 0 antennas | the same; frozen items and equivalence pass | runs/final_pass.rst |
 | scan shift | all eight chains | pass (9,786 scan flops) | pass (9,786 scan flops) | own check |
-| line and branch coverage | 90% | 100% of lines, 99.3% of branches | same RTL | sign-off coverage check |
-| mutants | 26 of 30 | 26 of 30 (18 of 20 in control logic) | same RTL | sign-off mutants check, doc/testbench.rst |
+| line and branch coverage | 90% | 100% of lines, 99.3% of branches (82b62ba) | same RTL | sign-off coverage check |
+| mutants | 26 of 30 | 26 of 30 (18 of 20 in control logic) (82b62ba) | same RTL | sign-off mutants check, runs/reset_crossing.rst |
 | power on the workload | | 107.8 mW (typical corner, estimate) | 112.0 mW (typical corner, estimate; 111.98 after the present rounds) | sign-off power check |
 | static IR drop | 3% per rail | 0.102% (1.22 mV) | 0.106% (1.27 mV) | sign-off ir check |
 | ECO changes | at most 3% of instances, no flop added, each round equivalent | | three rounds: 132 of 97,014 instances (0.136%; 11 added, 121 resized, 83 moved), no flop added, each round equivalent (make eco-equiv) | own checks |
@@ -49,11 +52,11 @@ That run (runs/release_1_0.rst) is `make signoff SIGNOFF_ARGS=--record` from a c
 The release is not signed off: `make signoff` failed on the own clock check, and both levels' sign-off verdicts are OPEN.
 It goes on from the best routed databases of both revisions, which the run rebuilt byte for byte (the GDS files apart from their date fields), and from the views that `make views` builds from them.
 What is open is listed under Open items below and in signoff/pending.
-After release 1.0 the flow gained the final pass (flow/final_pass.tcl, e045a5c) and the ECO revision its second and third rounds, so both final databases differ from the release's; the base is signed off on its new database (runs/final_pass.rst), the ECO revision on the rounds of the present flow/eco_round.tcl (runs/eco_estimate.rst), and no release has been declared from them. `make signoff` now also tests each verdict line for SIGNOFF PASS (the sign-off's exit code is 0 for OPEN too), and signoff/xeng.toml names its database through a `database` var that defaults to final.
+After release 1.0 the flow gained the final pass (flow/final_pass.tcl, e045a5c) and the ECO revision its second and third rounds, so both final databases differ from the release's; the base's sign-off run gave SIGNOFF PASS on its new database (runs/final_pass.rst) and the ECO revision's on the rounds of the present flow/eco_round.tcl (runs/eco_estimate.rst), neither from a clean checkout, and no release has been declared from them. The RTL has changed since (82b62ba). `make signoff` now also tests each verdict line for SIGNOFF PASS (the sign-off's exit code is 0 for OPEN too), and signoff/xeng.toml names its database through a `database` var that defaults to final.
 
 ## RTL freeze
 
-The RTL is frozen at commit c31a817; `rtl/` has not changed since.
+The RTL was frozen at commit c31a817 and changed once since, at 82b62ba, for the reset faults above (runs/reset_crossing.rst, doc/design_review.rst, C2).
 A later RTL change needs a reason from a report, a review or a failing test, and its commit message names it.
 The die outline above is what that netlist and the 50% starting utilization give, 1.4:1 with the long side east-west. The locked limits carry it as a goal (die_area_um2 from 3,905,000 to 3,906,000 um2), and flow/floorplan.tcl fixes the core and die at those numbers; the floorplan check reports the utilization that the netlist gives in that core.
 
@@ -79,7 +82,7 @@ Sign-off is the installed command `signoff`, configured in `signoff/xeng.toml` f
 make test
 ```
 
-runs the model's tests, the structural check of the handshake and list clears (on the RTL and on a bad copy that it must reject), the four-state reset check, `signoff run signoff/xeng.toml --only lock,design,bench,coverage,mutants`, the flow from synthesis through global placement and scan stitching with the floorplan and scan-chain check, `signoff run --early` on the placed database and the scan shift simulation of the stitched chains.
+runs the model's tests, the structural checks of the handshake and list clears and of their fan-in (on the RTL and on three bad copies that they must reject), the four-state reset check, `signoff run signoff/xeng.toml --only lock,design,bench,coverage,mutants`, the flow from synthesis through global placement and scan stitching with the floorplan and scan-chain check, `signoff run --early` on the placed database and the scan shift simulation of the stitched chains.
 CI runs the same command through `.ci/run`.
 
 `make place` continues through detailed placement with timing reports, `make route` through the clock tree, routing and antenna repair, `make post_route` through the repair on the routed database, `make final_pass` through the last electrical and capture-clock repair after it (flow/final_pass.tcl) and `make gds` to the GDS.
@@ -97,14 +100,13 @@ The ECO level's limits file is generated from the locked limits with the 137.5 M
 
 ## Open items
 
-Both revisions are signed off (SIGNOFF PASS). The own clock check fails on both, and `signoff/pending` holds that one item with its figure and cause. The list below gives the open items and the findings that bear on them.
+Neither revision is signed off. The present RTL has no layout yet, and on the RTL of c31a817 the own clock check failed on both revisions; `signoff/pending` holds that one item with its figure and cause. The list below gives the open items and the findings that bear on them.
 
 - The ECO revision's three rounds, with each sizing pass timed on the extraction and no pin swaps, end at setup +0.031 ns in the sign-off (+0.031 ns in the flow's extraction; rounds 1 and 2 at -0.069 and -0.009 ns). The rounds of e045a5c had counted the resizer's placement estimates of the nets they touched as gain and ended at -0.071 ns (runs/eco_estimate.rst). Its whole sign-off run after the row of that miss was removed from signoff/pending ends SIGNOFF PASS, 30 passed.
 - `make signoff` from a clean checkout of 7a9c6ea (the stage databases copied in, none rebuilt), before the present ECO rounds, ends with exit status 2: the base is SIGNOFF PASS (28 passed; lock, not applicable in the clone's location, passed on its own), the ECO revision of that time is OPEN on slack, and every own check passes but the clock check, on both revisions (runs/signoff_clean_7a9c6ea.rst).
 - Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The tree is balanced on the placement estimate, which differs from the extraction by -0.28 to +0.32 ns sink by sink (correlation 0.33), so the balance pads stand in front of branches that the routes make late (runs/tree_on_global_routes.rst). Balancing again on the global routes' parasitics (correlation 0.85) gave one routed trial 2.227 to 2.738 ns with 0.511 ns of skew, and 2.228 to 2.857 ns with 0.629 ns after its post-route repair, but the balance does not converge while the long nets of the trunk tree's last level (one `sg13g2_buf_16`, six to eight loads over 600 to 1,500 um) route differently each time; no trial is taken into the flow. The next fix is a tree structure with short nets, in flow/cts.tcl. Taking pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D).
 - The routed base's corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um) is the densest place of the block and the cause of the stalled reroutes and of that detour; placement there is the base's next fix.
 - `make signoff` from a clean checkout of 3a82cc7 ran to its end and failed, on the own clock check of both revisions; both sign-off verdicts are OPEN and both `--release` verdicts FAIL (runs/release_1_0.rst).
-- An axil clear that lands just after the core takes a list write turns the write into a read in `xeng_regs`, while the interface note says that an access the core had taken completes (doc/testbench.rst, What is not checked).
 - The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
 - Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
 - `make test` takes about 30 minutes (`.ci/run` on clean clones: 1,788 s at b5e7efb, 1,753 s at 4ef224e), against the aim of about 20. Global placement takes 24 to 26 minutes of it, and the repair inside its first timing-driven iteration about 15 (15,882 buffers in 2,594 nets); that cannot be shortened without placing the block differently, which would change the signed-off database. The checks after global placement now run side by side, 2 minutes instead of 5.4 (runs/ci_time.rst).
