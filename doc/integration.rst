@@ -74,7 +74,7 @@ Resets
 * A core reset alone empties the datapath and returns the registers to their reset values, but keeps the baseline list.
   The AXI4-Lite READY outputs are low from the assertion until the release, and an access that the core had not answered is answered with SLVERR and read data 0.
 * An ``axil_rst_n`` alone clears only the AXI4-Lite slave, and a response in flight is dropped.
-  An access that the slave accepted before the assertion completes in the core, none is accepted during the reset, and neither gets a response (doc/interface.rst, Resets).
+  An access that the slave accepted before the assertion completes in the core, none is accepted during the reset, and neither gets a response (doc/interface.rst, Resets, also for an assertion that meets the accepting edge).
 
 Ports and timing budgets
 ------------------------

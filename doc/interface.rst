@@ -339,7 +339,7 @@ The flops that pass AXI4-Lite accesses between the domains, and every flop that 
    * - ``core_rst_n`` alone
      - Both buffer halves, the queues, the slots, the pairing buffer, the lanes and the dump are emptied. ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset, so a fill in progress on m_axis ends without TLAST, and the fill sequence number restarts at 0. Registers take their reset values (RUN 0, LIST_LENGTH 0, counters 0) by the fourth ``core_clk`` edge after the assertion, since they are cleared at clock edges. The list contents are kept. Ingest drops beats through the next TLAST after release. The AXI4-Lite slave holds AWREADY, WREADY and ARREADY low from the assertion until the release, and raises them at the third ``axil_clk`` edge after the release at the earliest. An access presented during the reset waits and is served after the release. The slave answers an access that the core had not answered with SLVERR and read data 0, and one that the core had answered keeps its normal response. The READY outputs are flops cleared asynchronously by a synchronizer of their own on both resets. Whether an edge accepted an access is taken from those outputs by one flop for each channel, and the request is loaded from copies of the READY flops that are cleared at clock edges, so the master and the request flops see the same outcome
    * - ``axil_rst_n`` alone
-     - The slave's state is cleared: BVALID and RVALID fall and a response in flight is dropped. All READY outputs are low during the reset. Core registers and the list are not reset. An access that the slave accepted before the assertion completes in the core, and none is accepted during the reset; neither gets a response
+     - The slave's state is cleared: BVALID and RVALID fall and a response in flight is dropped. All READY outputs are low during the reset. Core registers and the list are not reset. An access that the slave accepted at an edge before the assertion completes in the core, but one accepted at the edge at which the synchronizers already see the assertion (a fall that leads the edge by less than the reset tree delay) may be dropped. None is accepted during the reset, and neither gets a response
    * - both
      - as both rows above
 

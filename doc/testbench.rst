@@ -10,7 +10,7 @@ Stimulus
 
 ``core_clk`` runs at the given period and ``axil_clk`` toggles on every rising edge of ``core_clk``, so it runs at half the rate with aligned rising edges.
 Inputs change a quarter period after a rising edge, and all checks sample at the falling edge of ``core_clk``, where the values that the next rising edge takes are stable.
-A core reset can fall after that sample and must then clear the AXI4-Lite READY outputs before the edge.
+A reset can fall after that sample and must then clear the AXI4-Lite READY outputs before the edge.
 The clock process therefore samples them again in the instant before every ``axil_clk`` rising edge, and a transfer that such a fall withdraws is not counted.
 
 The ingest driver takes beats from a queue and presents them with VALID either always, toggling every cycle or at random.
@@ -23,10 +23,10 @@ A run posts an access with its expected response and, for reads, its expected da
 Because the two processes are independent, a read and a write can be presented in the same cycle.
 A reset agent asserts a core or axil reset at a set number of core cycles after a write is accepted, a read is accepted, BVALID rises, an ingest beat is taken or a visibility word is taken, or at a set time after an ``axil_clk`` edge, and releases it after a set time.
 For the reset sweeps it gives pulses of exactly four core cycles, the minimum, in two forms.
-One falls 0.375 of a period after a rising edge.
+One falls a set time after a rising edge, 0.375 of a period, and in the axil reset sweep also 1/16 of a period.
 The other is driven by the clock process in the instant of a rising edge: the reset falls after the edge, so the synchronizers see it at that edge while the flops behind them still take it, and it rises before the edge four cycles later, so the synchronizers see the release there.
 This is what a pulse that leads both edges by less than the reset tree delay does, and it gives the earliest release that a pulse of minimum width can have after an access is accepted.
-The access that follows a sweep pulse is presented at the first axil drive point after the release.
+The access that follows a sweep pulse is presented at the first axil drive point after the release, and in part of the axil reset sweep one axil cycle later.
 A traffic process issues random register and list accesses with known outcomes while fills run.
 READY on m_axis and on the B and R channels follows the same three patterns as ingest VALID, or stays low.
 
@@ -85,7 +85,8 @@ These run in every run.
 * ``s_axis_tready`` and ``m_axis_tvalid`` are low during a core reset.
 * An m_axis word that is not taken stays valid with the same data and TLAST.
 * ``s_axis_tready`` stays high while beats are dropped after a missing TLAST.
-* Once a core or axil reset has been held for 8 core cycles, AWREADY, WREADY and ARREADY are low, and during an axil reset BVALID and RVALID are low as well. The delay allows for the clear synchronizers.
+* AWREADY, WREADY and ARREADY are low at every ``axil_clk`` rising edge while ``core_rst_n`` or ``axil_rst_n`` is low, sampled in the instant before the edge.
+* BVALID and RVALID are low once an axil reset has been held for 8 core cycles. The delay allows for the clear synchronizer.
 * AW and W are accepted in the same cycle, a read and a write are never accepted together, and no access is accepted while a response is outstanding.
 * Every response belongs to an accepted access, BRESP and RRESP are OKAY or SLVERR, read data is 0 with SLVERR, and a response that is not taken stays unchanged.
 * A watchdog ends the run after 400,000 core cycles, and every wait for an access, a beat, a fill or a register value has its own time-out.
@@ -125,10 +126,10 @@ The review column names the rows of the review table (design_review.rst) that ea
      - L = 256. Core reset while a visibility is held by m_axis_tready low in the middle of a fill, and a CTRL read in the first cycle after release. TVALID is low during the reset, no word of the cut fills appears, and the next two fills match the model. Then the same sweep as in ``core_reset_ingest``, with each reset 0 to 7 cycles after word 1, 4, 7 or 10 of a fill with L = 48 and m_axis_tready toggling in every third reset, 16 resets in all.
      - R8, R10
    * - ``core_reset_axil``
-     - Core reset 0 to 5 cycles after a list write is accepted, then cutting a register write, a CTRL write, a register read and a list read, each of which must get SLVERR with read data 0. A list read is presented during a reset and one at release. A write address is presented alone across a reset and its data after release. All 256 entries are read back and the registers hold their reset values. Then 128 core resets of eight core cycles meet a list access that is presented after an ``axil_clk`` edge A0 with RUN 0 and the slave idle, so that it would be accepted at A2. At each of 64 fall times a LIST[i] write and then a LIST[i] read of the same entry are presented, on 64 entries in all. The falls lie between A0 and A2 in steps of 1/16 of the core period, on odd multiples of 1/32 so that none meets a clock edge, and the first four come before the access is presented. AWREADY, WREADY and ARREADY are sampled at every ``axil_clk`` rising edge from the fall until the release (four edges) and must be low, and no access may be accepted at those edges. After the release the access must be accepted and answered OKAY, the read with the entry and the write changing it. The written entry and both its neighbours are read back, and all 256 entries and the reset values once more at the end.
+     - Core reset 0 to 5 cycles after a list write is accepted, then cutting a register write, a CTRL write, a register read and a list read, each of which must get SLVERR with read data 0. A list read is presented during a reset and one at release. A write address is presented alone across a reset and its data after release. All 256 entries are read back and the registers hold their reset values. Then 128 core resets of eight core cycles meet a list access that is presented after an ``axil_clk`` edge A0 with RUN 0 and the slave idle, so that it would be accepted at A2. At each of 64 fall times a LIST[i] write and then a LIST[i] read of the same entry are presented, on 64 entries in all. The falls lie between A0 and A2 in steps of 1/16 of the core period, on odd multiples of 1/32 so that none meets a clock edge, and the first four come before the access is presented. The bench counts the four ``axil_clk`` rising edges from the fall until the release, where READY must be low as in every run, and no access may be accepted at them. After the release the access must be accepted and answered OKAY, the read with the entry and the write changing it. The written entry and both its neighbours are read back, and all 256 entries and the reset values once more at the end.
      - R5, R9, C5
    * - ``axil_reset``
-     - Axil reset alone with a write in flight, with a write response held by BREADY low, with a read in flight and as a write is presented. None of these may be answered, and an access in the first cycle after release is served. Fills keep running and registers and list are kept. A list write refused while not IDLE is the last request before a further axil reset with the core IDLE, and it must not be carried out after the reset. Then a sweep of minimum-width axil resets in both forms, 0 to 11 core cycles after the acceptance of a LIST_LENGTH write, a LIST_LENGTH read, a list write and a list read, in IDLE (96 resets). A cut access is answered in full before the reset or not at all, and a cut write leaves the old or the new value. The access in the first cycle after release is a CTRL read, a LIST_LENGTH write of 300 (SLVERR), a list read or a list write, and it must be served exactly. Last, 24 list reads are cut by an edge-aligned pulse at the edge that accepts them, 0 to 23 cycles after the TLAST beat that starts a fill with RUN set, each followed by a CTRL read or a LIST_LENGTH write of 300, and all 24 fills are checked.
+     - Axil reset alone with a write in flight, with a write response held by BREADY low, with a read in flight, as a write is presented and while READY is high for a presented write. None of these may be answered, and an access in the first cycle after release is served. Fills keep running and registers and list are kept. A list write refused while not IDLE is the last request before a further axil reset with the core IDLE, and it must not be carried out after the reset. Then a sweep of minimum-width axil resets in IDLE, 0 to 11 core cycles after the acceptance of a LIST_LENGTH write, a LIST_LENGTH read, a list write and a list read, each falling 1/16 or 0.375 of a period after a core edge or edge-aligned (144 resets). A cut access is answered in full before the reset or not at all, and a cut write must have taken effect: LIST_LENGTH reads the written value (47 or 48, whichever it did not hold), and the written list entry reads the new value while both its neighbours are unchanged. The one exception is the edge-aligned pulse at the accepting edge itself, which may leave the old value. The access in the first cycle after release is a CTRL read, a LIST_LENGTH write of 300 (SLVERR), a list read or a list write, and it must be served exactly. Next, 48 list reads are cut by an edge-aligned pulse at the edge that accepts them, 0 to 23 cycles after the TLAST beat that starts a fill with RUN set, each followed by a CTRL read or a LIST_LENGTH write of 300 in the first cycle after release or one axil cycle later, and all 48 fills are checked. All 256 list entries are read back at the end.
      - R5
    * - ``registers``
      - Reset values and access rules of every register, unused bits, ignored strobes, LIST_LENGTH above 256 (all 32 bits compared), read-only and unmapped or unaligned addresses. A list write while not IDLE gets SLVERR and leaves the entry unchanged. Address before data and data before address, a read and a write presented together (the write goes first), and RUN cleared during a fill (the fill finishes, IDLE rises, no further fill starts until RUN is set again).
@@ -153,7 +154,7 @@ The sign-off command builds the bench with Verilator and the kit's SRAM and cloc
 
    signoff run signoff/xeng.toml --only bench --out /tmp/xeng-signoff -j 4
 
-The build takes about 15 s at four jobs and under 300 MB, and all twelve runs together about 15 s.
+The bench check takes about 26 s at four jobs, of which the build takes about 21 s and the twelve runs about 4 s (10 s of simulation in all). No process of it uses more than 360 MB.
 Each run leaves ``/tmp/xeng-signoff/bench/run.test=NAME.log`` and, beside it, a ``.cmd`` file with the command line that repeats it.
 Run that command from the repository root to repeat one run, for example with ``+test=framing +period_ns=7.58``.
 A log ends with the counts of checked fills, words and responses, then ``BENCH PASS`` or ``BENCH FAIL: N errors``.
@@ -181,7 +182,7 @@ The survivors below change nothing at the ports in zero-delay simulation, or onl
    * - ``operand_valid`` of one lane without reset (control)
      - It keeps its value for one edge after the fall and then takes ``pair_valid``, which the same reset holds at 0. Its only load, ``product_valid``, stays in reset until the second edge after the release, at least four edges later, so it is released with ``operand_valid`` at 0.
    * - ``list_write_data`` in ``xeng_regs`` loaded every cycle (control)
-     - The request data that it copies changes only when a write is accepted. Without a reset the next access is accepted after the response. With an axil reset of minimum width the next write is accepted ten core cycles after the cut one at the earliest, while a list write, accepted only in IDLE when fetch is stopped, reaches the SRAM data register four core cycles after its acceptance. A core reset clears the list access itself.
+     - The request data that it copies changes only when a write is accepted. Without a reset the next access is accepted after the response. With an axil reset of minimum width the next write is accepted ten core cycles after the cut one at the earliest, while a list write, accepted only in IDLE when fetch is stopped, reaches the SRAM data register five core cycles after its acceptance. A core reset clears the list access itself.
 
 We also wrote checkers of three internal invariants and bound them to the kit cells that the flattened design keeps (the clock-gate cells and the bank macros).
 A gated clock may rise only while ``core_clk`` is high, no bank write may be enabled during a core reset, and the reads written to a bank queue, less the reads seen at its SRAM, may never exceed Q.
@@ -197,14 +198,16 @@ A run of the mutant check after this (default draw) gave 25 of 30 over all modul
 
 The reset sweeps of ``core_reset_ingest``, ``core_reset_correlate`` and ``axil_reset`` came last.
 They catch the axil clear synchronizer with its first stage stuck at 0 (``u_axil_reset``), which we had listed as invisible.
-That argument took the release to be seen at the first axil edge after it, so that the next access is accepted twelve core cycles after the cut one, while the core finishes a list access within ten.
-With the edge-aligned pulse the synchronizers see the fall at the edge that accepts the access and the release four core cycles later, so the next access is accepted after ten.
-A list read that meets a fill start waits the full three cycles for fetch and is finished in the core in that same tenth cycle.
-Without the clear the core toggles its acknowledge at the edge that accepts the next request, the front end still compares with its old copy, and the new request is answered at once with the cut read's entry: a CTRL read returned 0xf7db instead of 1, and a LIST_LENGTH write of 300 got OKAY.
+Without the clear an axil reset leaves the handshake toggles as they are, so the core still answers a cut access that it has taken, and the front end takes that acknowledge for the next request if the next request is passed on first.
+With the edge-aligned pulse the synchronizers see the fall at the edge that accepts the access and the release four core cycles later.
+A list read that meets a fill start waits the full three cycles for fetch and is answered in the core twelve core cycles after its accepting edge, because the slave passes an access on one axil cycle after accepting it.
+An access presented one axil cycle after the release is accepted ten core cycles after the cut one and passed on at the twelfth, so without the clear the front end still holds the old acknowledge and answers the new request at once with the cut read's entry: a CTRL read returned 0xa74b instead of 1, and a LIST_LENGTH write of 300 got OKAY.
 With the clear both sides of the handshake are at 0 several cycles before that edge.
-The sweep meets the case on 14 of its 24 delays.
+An access presented in the first cycle after the release does not meet the case, because without the clear the slave's internal copy of READY rises at the first edge after the release and holds the READY outputs back by one axil cycle, so that access is passed on after the acknowledge has come back.
+The interface note does not fix the edge at which READY rises after an axil reset, so that delay is not a fault, and the sweep presents the next access both ways instead. The later access meets the case on 11 of the 24 delays.
 The other reset mutants are reached by the sweeps but stay invisible, for the reasons in the table. With a probe in patched copies, ``bank_write_enable`` without reset completed the write in flight after 9 of the 41 core resets of ``core_reset_ingest``, and ``operand_valid`` of lane 1 was still 1 in the first cycle of 23 of the 58 core resets of the two core runs, and both runs passed.
 A run of the mutant check after this (default draw) gave 26 of 30 over all modules and 18 of 20 in control logic, which meets both bars.
+With the READY rule in every run, the cut writes that must take effect and the later access after the cut list reads, a run of the mutant check (default draw) gave 27 of 30 over all modules and 18 of 20 in control logic, with the five survivors of the table above.
 
 A constant changed from HALF_FILLING to HALF_TAKEN in ``xeng_ingest`` is drawn as well. Ingest compares the half states only with HALF_FREE and HALF_FULL, so the two codes behave alike. The check proves this mutant equivalent only when its proof finishes in time, and otherwise counts it as a survivor.
 
@@ -215,8 +218,8 @@ What is not checked
 * The order of visibilities within a fill is free and is not checked, and neither is the pipeline timing inside the block apart from ``fill_cycles``.
 * The bench does not check that ``s_axis_tready`` is low exactly while both halves hold uncorrelated fills, only that ingest makes progress, keeps every beat and handles resets and framing as specified.
 * When a core reset cuts a list write after it was accepted, the bench accepts the old or the new entry, because the interface note fixes only the SLVERR response. Every other entry must be unchanged.
-* When an axil reset alone comes after the core has taken an access, the bench cannot see whether the access ran. The run only writes values that the registers already hold and checks that no response appears.
-* An axil clear that lands just after the core takes a list write clears ``list_write`` in ``xeng_regs`` before the SRAM access, so the write is carried out as a read and the entry keeps its old value, while the interface note says that an access the core had already taken completes. This was found by reading the RTL while the reset sweeps were written. The bench accepts the old or the new value for a cut write, so no run fails on it, and it stays open.
+* An edge-aligned axil reset at the edge that accepts a write reaches the synchronizers at that same edge, so the master sees the write accepted while the reset is already asserted at the synchronizers. The interface note allows such a write to be dropped, and the RTL drops it (the register or entry keeps its old value), so the axil reset sweep accepts the old or the new value in this one case.
+* The first part of ``axil_reset`` cuts writes of values that the registers already hold, so there only the missing response is checked. The sweep checks that cut writes take effect.
 * The race between the two asynchronous clears of the handshake (C2) cannot appear in zero-delay simulation. The structural check of the clears covers it.
 * ``same_bank`` brings a queue to its room limit only for a few cycles after each fill start, because the lanes drift apart once the first baselines complete.
 * Scan ports are held at 0 and the shift mode is not simulated here.

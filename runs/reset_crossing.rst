@@ -53,8 +53,18 @@ On the RTL of c31a817 it fails:
 With the error limit raised in a scratch copy, all 128 presented accesses failed there.
 A scratch variant of the new RTL whose READY flops were cleared at the next ``axil_clk`` edge instead failed the 64 accesses whose fall lay in the second cycle, so the sweep covers both cycles.
 
+The run ``axil_reset`` then requires that a LIST_LENGTH or LIST write which the slave accepted before an axil reset takes effect, with the reset falling 1/16 or 0.375 of a period after a core edge or edge-aligned, 0 to 11 core cycles after the accepting edge (144 resets), and every run requires AWREADY, WREADY and ARREADY low at every ``axil_clk`` edge while either reset is low.
+On a copy of the new RTL without ``access_write`` only ``axil_reset`` fails, six times, for example:
+
+.. code-block:: text
+
+   LIST[24] kept its old value 4a5f after a write of b5a0 accepted before an axil reset falling 0.474 ns after the accepting edge
+
+An edge-aligned axil reset at the accepting edge itself still drops the write on the new RTL, since the synchronizers see the assertion at that edge; the interface note now allows that case to be dropped, and the bench accepts either value there.
+
 ``make signoff-function`` on 82b62ba (lock, design, bench, coverage, mutants at ``-j 8``): every run passes, ``fill_cycles`` 2,207, mutants 26 of 30 and 18 of 20 in control logic.
 The survivors are a clock gate's clock inverted, ``u_axil_reset.clear_stage[0]`` stuck at 0, ``bank_write_enable`` never reset and one resolver room comparison (all), ``operand_valid`` never reset and ``list_start`` stuck at 1 as the load enable of ``list_write_data`` (control logic).
+With the stricter ``axil_reset`` run the stuck clear stage is caught (a CTRL read presented one axil cycle after the release returned the cut list read's entry), and the check gives 27 of 30 and 18 of 20; doc/testbench.rst explains the other survivors.
 
 Not shown
 ---------

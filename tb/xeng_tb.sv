@@ -357,8 +357,8 @@ module xeng_tb;
   end
 
   // AXI4-LITE SAMPLING
-  // The slave may see a reset only through its clear synchronizer, so READY and VALID outputs are
-  // judged once a reset has been held for RESET_GRACE axil cycles.
+  // The slave may see an axil reset only through its clear synchronizer, so BVALID and RVALID are
+  // judged once the reset has been held for RESET_GRACE axil cycles. READY is judged at the edge below.
   bit          aw_fire        = 1'b0;
   bit          w_fire         = 1'b0;
   bit          ar_fire        = 1'b0;
@@ -393,14 +393,8 @@ module xeng_tb;
       read_counted = 1'b0;
 
       if (checking) begin
-        if (axil_reset_age > RESET_GRACE) begin
-          if (s_axil_awready || s_axil_wready || s_axil_arready)
-            fail("AXI4-Lite READY high during axil reset");
-          if (s_axil_bvalid || s_axil_rvalid)
-            fail("AXI4-Lite response valid during axil reset");
-        end
-        if (core_reset_age > 2 * RESET_GRACE && (s_axil_awready || s_axil_wready || s_axil_arready))
-          fail("AXI4-Lite READY high during core reset");
+        if (axil_reset_age > RESET_GRACE && (s_axil_bvalid || s_axil_rvalid))
+          fail("AXI4-Lite response valid during axil reset");
         if (b_stalled && axil_rst_n) begin
           if (!s_axil_bvalid)
             fail("BVALID fell before the response was taken");
@@ -473,10 +467,10 @@ module xeng_tb;
   end
 
   // AXI4-LITE AT THE EDGE
-  // A core reset can fall between the sample above and the axil_clk edge, and the slave must then
-  // clear READY before the edge. The clock process therefore calls this in the instant before every
+  // A reset can fall between the sample above and the axil_clk edge, and the slave must then clear
+  // READY before the edge. The clock process therefore calls this in the instant before every
   // axil_clk rising edge. A transfer that the fall withdrew is taken out of the counts again.
-  bit  ready_watch    = 1'b0;  // judge READY at every edge of the core reset
+  bit  ready_watch    = 1'b0;  // count the edges of the core reset
   int  ready_edges    = 0;
   int  reset_accepts  = 0;     // transfers at those edges
   real core_fall_time = 0.0;
@@ -496,11 +490,13 @@ module xeng_tb;
       ready_edges++;
       if (write_counted || read_counted)
         reset_accepts++;
-      if (s_axil_awready || s_axil_wready || s_axil_arready)
-        fail($sformatf("AXI4-Lite READY high (AWREADY %b, WREADY %b, ARREADY %b) at the axil_clk edge %0.3f ns %s",
-                       s_axil_awready, s_axil_wready, s_axil_arready, $realtime - core_fall_time,
-                       "after the core reset assertion"));
     end
+
+    // READY low at every edge of either reset
+    if (checking && (!core_rst_n || !axil_rst_n) && (s_axil_awready || s_axil_wready || s_axil_arready))
+      fail($sformatf("AXI4-Lite READY high (AWREADY %b, WREADY %b, ARREADY %b) at an axil_clk edge with core_rst_n %b, axil_rst_n %b%s",
+                     s_axil_awready, s_axil_wready, s_axil_arready, core_rst_n, axil_rst_n,
+                     core_rst_n ? "" : $sformatf(", %0.3f ns after the core reset assertion", $realtime - core_fall_time)));
   endfunction
 
   // READY PATTERNS
@@ -1680,6 +1676,14 @@ module xeng_tb;
     axil_reset_release();
     end_write();
 
+    // a reset that falls while READY is high for a presented write
+    arm_reset(AXIL_RESET, AT_AXIL_EDGE, 2, 8);
+    start_write(CTRL, 1, CHECK_NONE);
+    end_write();
+    wait_reset_done();
+    if (!write_aborted)
+      fail("write presented as an axil reset fell was accepted");
+
     // the core kept running and kept its registers
     check_register(CTRL, 1);
     check_register(LIST_LENGTH, LENGTH);
@@ -1731,28 +1735,42 @@ module xeng_tb;
   logic [31:0] sweep_length = 32'(SWEEP_LENGTH);  // LIST_LENGTH as the bench knows it
   bit          sweep_running = 1'b0;              // RUN is set
 
+  function automatic string axil_cut_text(input int style, input int offset, input real fall);
+    if (style == PULSE_AT_EDGE)
+      return $sformatf("edge-aligned axil reset %0.3f ns after the accepting edge", offset * period_ns);
+    return $sformatf("axil reset falling %0.3f ns after the accepting edge",
+                     offset * period_ns + (fall < 0.0 ? reset_delay : fall));
+  endfunction
+
   // Cuts one access with an axil reset of exactly four core cycles and presents the next access at
-  // the first axil drive point after the release. Whether the core took the cut access is not seen
-  // at the ports, so a cut write may leave the old or the new value, but the cut access must not be
-  // answered after the reset and the next access must be served exactly.
+  // the first axil drive point after the release, or next_delay axil cycles later. A cut write must
+  // have taken effect after the reset, a cut read may or may not be answered before it, and the next
+  // access must be served exactly.
   task automatic cut_by_axil_reset(input int kind, input int style, input int offset, input int index,
-                                   input int next);
+                                   input int next, input real fall = -1.0, input int next_delay = 0);
     int          b_mark;
     int          r_mark;
     bit          answered;
+    bit          carried;
     int          other;
     logic [15:0] entry;
+    logic [15:0] old_entry;
     logic [31:0] length;
 
     b_mark = b_count;
     r_mark = r_count;
     entry = ~list_shadow[index];
+    old_entry = list_shadow[index];
     length = sweep_length == 32'(SWEEP_LENGTH) ? 32'(SWEEP_LENGTH - 1) : 32'(SWEEP_LENGTH);
     other = (index + 1) % SWEEP_LENGTH;
 
+    // An edge-aligned pulse at offset 0 reaches the synchronizers at the accepting edge itself, so it
+    // does not come after the acceptance and the write may be dropped.
+    carried = !(style == PULSE_AT_EDGE && offset == 0);
+
     // cut access
     if (kind == CUT_REGISTER_WRITE || kind == CUT_LIST_WRITE) begin
-      arm_reset(AXIL_RESET, AFTER_WRITE, offset, 4, style);
+      arm_reset(AXIL_RESET, AFTER_WRITE, offset, 4, style, 0, fall);
       if (kind == CUT_REGISTER_WRITE)
         start_write(LIST_LENGTH, length, CHECK_NONE);
       else
@@ -1760,9 +1778,10 @@ module xeng_tb;
       end_write();
       answered = b_count != b_mark;
       if (answered && last_bresp !== OKAY)
-        fail($sformatf("write cut %0d cycles after acceptance answered %s", offset, response_text(last_bresp)));
+        fail($sformatf("write cut by an %s answered %s", axil_cut_text(style, offset, fall),
+                       response_text(last_bresp)));
     end else begin
-      arm_reset(AXIL_RESET, AFTER_READ, offset, 4, style);
+      arm_reset(AXIL_RESET, AFTER_READ, offset, 4, style, 0, fall);
       if (kind == CUT_REGISTER_READ)
         start_read(LIST_LENGTH, CHECK_NONE);
       else
@@ -1770,15 +1789,16 @@ module xeng_tb;
       end_read();
       answered = r_count != r_mark;
       if (answered && kind == CUT_REGISTER_READ && (last_rresp !== OKAY || last_rdata !== sweep_length))
-        fail($sformatf("LIST_LENGTH read cut %0d cycles after acceptance: %s %h", offset,
+        fail($sformatf("LIST_LENGTH read cut by an %s: %s %h", axil_cut_text(style, offset, fall),
                        response_text(last_rresp), last_rdata));
       if (answered && kind == CUT_LIST_READ && (last_rresp !== OKAY || last_rdata !== {16'h0, list_shadow[index]}))
-        fail($sformatf("LIST[%0d] read cut %0d cycles after acceptance: %s %h, expected %h", index, offset,
+        fail($sformatf("LIST[%0d] read cut by an %s: %s %h, expected %h", index, axil_cut_text(style, offset, fall),
                        response_text(last_rresp), last_rdata, list_shadow[index]));
     end
 
-    // the next access, in the first cycle after the release
+    // the next access, in the first cycle after the release or later
     wait_release_point();
+    repeat (next_delay) at_axil_drive();
     case (next)
       NEXT_READ_CTRL: begin
         start_read(CTRL, CHECK_DATA, 32'(sweep_running));
@@ -1800,35 +1820,51 @@ module xeng_tb;
 
     // what the cut access left
     if (kind == CUT_REGISTER_WRITE) begin
-      start_read(LIST_LENGTH, CHECK_DATA, answered ? length : sweep_length);
-      read_other_data = length;
+      start_read(LIST_LENGTH, CHECK_RESPONSE);
       end_read();
+      if (carried && read_data !== length)
+        fail($sformatf("LIST_LENGTH write of %0d accepted before an %s was not carried out, LIST_LENGTH is %0d",
+                       length, axil_cut_text(style, offset, fall), read_data));
+      else if (read_data !== length && read_data !== sweep_length)
+        fail($sformatf("LIST_LENGTH is %0d after a write of %0d cut by an %s, expected %0d or %0d", read_data,
+                       length, axil_cut_text(style, offset, fall), sweep_length, length));
       sweep_length = read_data;
     end else if (kind == CUT_LIST_WRITE) begin
-      list_other[index] = entry;
-      if (answered)
-        list_shadow[index] = entry;
-      check_list(index);
+      start_read(LIST_BASE + 12'(4 * index), CHECK_RESPONSE);
+      end_read();
+      if (carried && read_data[15:0] === old_entry)
+        fail($sformatf("LIST[%0d] kept its old value %h after a write of %h accepted before an %s", index,
+                       old_entry, entry, axil_cut_text(style, offset, fall)));
+      else if (read_data !== {16'h0, entry} && (carried || read_data !== {16'h0, old_entry}))
+        fail($sformatf("LIST[%0d] is %h after a write of %h cut by an %s, old value %h", index, read_data, entry,
+                       axil_cut_text(style, offset, fall), old_entry));
       list_shadow[index] = read_data[15:0];
       list_other[index] = read_data[15:0];
+      check_list((index + 255) % 256);
+      check_list((index + 1) % 256);
     end
   endtask
 
   // The sweep covers every offset at which the axil synchronizers can see the fall, with the
-  // release seen by them exactly two axil edges later, both edge-aligned and between edges.
+  // release seen by them exactly two axil edges later, edge-aligned, shortly after an edge and
+  // between edges.
   task automatic run_axil_reset_sweep();
-    int count;
-    int fill;
+    int  count;
+    int  fill;
+    int  style;
+    real fall;
     resync_ingest();
-    load_list(0, SWEEP_LENGTH);
+    load_list(0, 256);
     write_register(LIST_LENGTH, SWEEP_LENGTH);
 
     // every access kind, idle
     count = 0;
     for (int kind = CUT_REGISTER_WRITE; kind <= CUT_LIST_READ; kind++) begin
-      for (int style = PULSE_EXACT; style <= PULSE_AT_EDGE; style++) begin
+      for (int form = 0; form < 3; form++) begin
+        style = form == 2 ? PULSE_AT_EDGE : PULSE_EXACT;
+        fall = form == 0 ? period_ns / 16.0 : -1.0;
         for (int offset = 0; offset < 12; offset++) begin
-          cut_by_axil_reset(kind, style, offset, (5 * count) % SWEEP_LENGTH, count % 4);
+          cut_by_axil_reset(kind, style, offset, (5 * count) % SWEEP_LENGTH, count % 4, fall);
           count++;
         end
       end
@@ -1840,24 +1876,28 @@ module xeng_tb;
     // List reads cut at the edge that accepts them while a fill starts. A list read waits for up to
     // three cycles that fetch leaves free, and fetch reads the list in every cycle for about 17
     // cycles from a fill start, so the delay between the TLAST beat, which starts the fill, and the
-    // list read moves the cut read across that wait.
+    // list read moves the cut read across that wait. The next access is presented in the first cycle
+    // after the release or one axil cycle later. The later one is passed to the core at the edge at
+    // which the core answers the slowest cut read, so a handshake that the reset left uncleared
+    // would answer it with the cut read's data.
     write_register(CTRL, 1);
     sweep_running = 1'b1;
-    for (int delay = 0; delay < 24; delay++) begin
-      fill = delay % case_fills[0];
+    for (int round = 0; round < 48; round++) begin
+      fill = round % case_fills[0];
       expect_fill(0, fill, SWEEP_LENGTH);
       push_beats(0, fill, 0, 255);
       wait_ingest_idle();
       push_beats(0, fill, 255, 1);
-      wait_core_cycles(delay);
-      cut_by_axil_reset(CUT_LIST_READ, PULSE_AT_EDGE, 0, (3 * delay + 1) % SWEEP_LENGTH, (delay % 2) * NEXT_BAD_LENGTH);
+      wait_core_cycles(round / 2);
+      cut_by_axil_reset(CUT_LIST_READ, PULSE_AT_EDGE, 0, (3 * round + 1) % SWEEP_LENGTH,
+                        ((round / 2) % 2) * NEXT_BAD_LENGTH, -1.0, round % 2);
       wait_fills_done();
     end
     write_register(CTRL, 0);
     sweep_running = 1'b0;
     wait_idle();
     check_counters();
-    for (int i = 0; i < SWEEP_LENGTH; i++)
+    for (int i = 0; i < 256; i++)
       check_list(i);
   endtask
 

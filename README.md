@@ -33,7 +33,7 @@ The layout figures are of the RTL of c31a817, not of the present RTL. The base's
 | routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean, 0 antennas | the same; frozen items and equivalence pass | runs/final_pass.rst |
 | scan shift | all eight chains | pass (9,786 scan flops) | pass (9,786 scan flops) | own check |
 | line and branch coverage | 90% | 100% of lines, 99.3% of branches (82b62ba) | same RTL | sign-off coverage check |
-| mutants | 26 of 30 | 26 of 30 (18 of 20 in control logic) (82b62ba) | same RTL | sign-off mutants check, runs/reset_crossing.rst |
+| mutants | 26 of 30 | 27 of 30 (18 of 20 in control logic) (RTL of 82b62ba, bench of the commit after it) | same RTL | sign-off mutants check, runs/reset_crossing.rst |
 | power on the workload | | 107.8 mW (typical corner, estimate) | 112.0 mW (typical corner, estimate; 111.98 after the present rounds) | sign-off power check |
 | static IR drop | 3% per rail | 0.102% (1.22 mV) | 0.106% (1.27 mV) | sign-off ir check |
 | ECO changes | at most 3% of instances, no flop added, each round equivalent | | three rounds: 132 of 97,014 instances (0.136%; 11 added, 121 resized, 83 moved), no flop added, each round equivalent (make eco-equiv) | own checks |
