@@ -52,3 +52,13 @@ From about 18:04, probe sessions of the ECO round's timing (four and two threads
 ``.ci/run`` on a clean clone of 4ef224e, the same way, from 22:56 to 23:26 UTC with nothing else running: ``ci: make test passed``, 1,753 s.
 
 The command stays about 30 minutes, against the aim of about 20: the time is set by global placement, and the repair inside its first timing-driven iteration cannot be shortened without placing the block differently, which changes the signed-off database. The item stays open in the README.
+
+On b59cf76
+----------
+
+``.ci/run`` on a clean clone of b59cf76 (the RTL of 82b62ba), the same way, from 08:40 to 09:07 UTC on 2026-12-26: ``ci: make test passed``, 1,624 s.
+It ran at ``nice -n 19`` beside the flow's detailed route at twelve threads, so this too is not a quiet machine's figure.
+Synthesis ended at 08:45:09, global placement ran from 08:45:45 to 09:05:11 (19.4 minutes) and the early sign-off ended at 09:07:19.
+The same global placement stage, in the flow of the project's checkout beside the mutants check for part of its time, took 13.1 minutes (07:59:03 to 08:12:06); the machine is not the one of the runs above.
+A run of ``.ci/run`` on a quiet machine has not been made on this RTL.
+

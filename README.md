@@ -109,7 +109,7 @@ Neither revision is signed off. The present RTL has no layout yet, and on the RT
 - `make signoff` from a clean checkout of 3a82cc7 ran to its end and failed, on the own clock check of both revisions; both sign-off verdicts are OPEN and both `--release` verdicts FAIL (runs/release_1_0.rst).
 - The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
 - Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
-- `make test` takes about 30 minutes (`.ci/run` on clean clones: 1,788 s at b5e7efb, 1,753 s at 4ef224e), against the aim of about 20. Global placement takes 24 to 26 minutes of it, and the repair inside its first timing-driven iteration about 15 (15,882 buffers in 2,594 nets); that cannot be shortened without placing the block differently, which would change the signed-off database. The checks after global placement now run side by side, 2 minutes instead of 5.4 (runs/ci_time.rst).
+- `make test` took about 30 minutes on the machine of the earlier runs (`.ci/run` on clean clones: 1,788 s at b5e7efb, 1,753 s at 4ef224e), against the aim of about 20, with global placement at 24 to 26 minutes and the repair inside its first timing-driven iteration at about 15 (15,882 buffers in 2,594 nets). On the present machine `.ci/run` on b59cf76 took 1,624 s at the lowest priority beside a twelve-thread detailed route, with global placement at 19.4 minutes (13.1 minutes in the project's checkout); a quiet run has not been made, so the item stays open (runs/ci_time.rst). The checks after global placement run side by side, 2 minutes instead of 5.4.
 - In the post-route, final-pass and ECO stages the antenna loop runs the detailed router twice more after the check has found nothing, about 10 minutes a pass at twelve threads (1,681 s of antenna steps in the final pass, most of it on those two passes); flow/routed.tcl is an input of the route stage, so it is left as it is.
-- flow/electrical.tcl finds a net's driver and loads as `buffer_extracted_violators` in flow/routed.tcl does, flow/repeaters.tcl reads the slew report in the same way as that procedure, and flow/final_pass.tcl ends with the same legalize-and-route sequence as the second pass of flow/post_route.tcl (the duplicates check lists these pairs); flow/routed.tcl and flow/post_route.tcl are inputs of the route and post-route stages, so the shared lines are not moved into them. scripts/eco_size_probe.tcl opens with the same seven lines as flow/eco_round.tcl, which is an input of every ECO round, so they are not moved into a shared file either.
+- flow/electrical.tcl finds a net's driver and loads as `buffer_extracted_violators` in flow/routed.tcl does, flow/repeaters.tcl reads the slew report in the same way as that procedure, and flow/final_pass.tcl ends with the same legalize-and-route sequence as the second pass of flow/post_route.tcl (the duplicates check lists these pairs); flow/routed.tcl and flow/post_route.tcl are inputs of the route and post-route stages, so the shared lines are not moved into them. scripts/eco_size_probe.tcl opens with the same seven lines as flow/eco_round.tcl, which is an input of every ECO round, so they are not moved into a shared file either. In the bench, `wait_read_handshake` repeats the accept loop of `wait_write_handshake` for the read channel.
 - The capture-clock delay of the final pass is timed on the extraction with the new buffers' nets unwired. Routed and read with sign-off's SPEF, the delays came out longer: setup at the step gates of `g_slot[7]`, `[3]` and `[11]` 28 to 45 ps better than the stage predicted, and hold into their registers at the fast corner 4 to 22 ps worse (+0.068 ns at the least, against the stage's margin of 50 ps); no check bounds that gap (runs/final_pass.rst).
