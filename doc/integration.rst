@@ -5,11 +5,9 @@ These notes are for the chip top that places four XENG blocks, one per sub-band.
 Each block is one flat level, ``xeng``, 2332.32 x 1674.54 um, with nine kit SRAMs inside.
 Two revisions are delivered from the same pins and outline: the base at 132 MHz, for the prototype boards, and the ECO revision at 137.5 MHz.
 ``make views`` builds the hand-off views of both from their routed databases (see Views below).
-Neither revision is signed off, which takes one ``make signoff`` from a clean checkout with SIGNOFF PASS at both levels and the own checks passing.
-The RTL changed at 82b62ba (reset assertion and the AXI4-Lite crossing, runs/reset_crossing.rst), and its layout is not yet built, so every layout figure in these notes is of the RTL of c31a817.
-On that RTL the base's sign-off run gave SIGNOFF PASS on the database of the final pass (runs/final_pass.rst) and the ECO revision's gave SIGNOFF PASS after three rounds of the present flow/eco_round.tcl (runs/eco_estimate.rst), and the own clock check failed on both.
-Release 1.0, commit 3a82cc7, delivered both revisions with neither signed off (runs/release_1_0.rst).
-The last recorded ``make views`` run built the views of release 1.0's databases (runs/post_route_fourth_pass.rst, Views); no views run is recorded on the later databases or on the present RTL.
+The RTL changed at 82b62ba (reset assertion and the AXI4-Lite crossing, runs/reset_crossing.rst), and the block was laid out again from it.
+On that layout both levels give SIGNOFF PASS and every own check passes on both revisions (runs/layout_82b62ba.rst), in a run in the project's checkout; the design counts as signed off only once one ``make signoff`` from a clean checkout gives the same, and that run has not been made.
+Every figure in these notes is of that layout, and ``make views`` built the views below from its two final databases (runs/layout_82b62ba.rst, Views).
 
 Clocks
 ------
@@ -47,16 +45,16 @@ The block's insertion delay, measured from each clock pin on the extracted slow-
    * - clock
      - base, slow corner
      - ECO revision
-   * - ``core_clk``, 9,729 sinks with 17 SRAM clock pins
-     - 2.306 to 2.989 ns, skew 0.682 ns
-     - 2.305 to 2.989 ns, skew 0.684 ns
-   * - ``axil_clk``, 74 sinks
-     - 2.533 to 2.562 ns, skew 0.030 ns
-     - 2.533 to 2.562 ns, skew 0.030 ns
+   * - ``core_clk``, 9,731 sinks with 17 SRAM clock pins
+     - 2.229 to 2.656 ns, skew 0.428 ns
+     - 2.231 to 2.656 ns, skew 0.425 ns
+   * - ``axil_clk``, 80 sinks
+     - 2.538 to 2.566 ns, skew 0.028 ns
+     - 2.538 to 2.566 ns, skew 0.028 ns
 
-The base figures come from the base's final database and the SPEF of its recorded sign-off run, the ECO figures from the database after three ECO rounds and the SPEF of its sign-off run (runs/final_pass.rst, runs/eco_estimate.rst).
-The base's sign-off gives mean arrivals of 2.39 ns (``core_clk``) and 2.428 ns (``axil_clk``) at the slow corner, counted over the port registers.
-The base's final pass put small buffers in front of the clock pins of 9 cells that missed setup, among them the step clock gates of ``g_slot[7]``, ``[3]``, ``[9]`` and ``[11]`` (runs/final_pass.rst). The ECO rounds keep the tree's topology but resize some of its buffers for setup, so some registers see the clock later than in the base.
+The base figures come from the base's final database and the SPEF of its recorded sign-off run, the ECO figures from the database after three ECO rounds and the SPEF of its sign-off run (runs/layout_82b62ba.rst).
+The base's sign-off gives mean arrivals of 2.294 ns (``core_clk``) and 2.427 ns (``axil_clk``) at the slow corner, counted over the port registers.
+The base's final pass put small buffers in front of the clock pins of 5 cells that missed setup: the step clock gates of ``g_slot[2]``, ``[6]`` and ``[10]`` and two class gates of the resolver's queue 1. The ECO rounds keep the tree's topology but may resize its buffers for setup, so some registers can see the clock later than in the base.
 
 The specification's limits are 2.7 ns of insertion and 0.6 ns of skew.
 
@@ -129,11 +127,11 @@ Power
      - base
      - run
    * - power on the workload bench, typical corner
-     - base 107.8 mW, ECO revision 112.0 mW; estimates from zero-delay activity
-     - sign-off power checks of both levels, runs/final_pass.rst
+     - base 104.0 mW, ECO revision 108.1 mW; estimates from zero-delay activity
+     - sign-off power checks of both levels, runs/layout_82b62ba.rst
    * - static IR drop inside the block
-     - base 0.102% (1.22 mV), ECO revision 0.106% (1.27 mV), of the 3% per rail
-     - sign-off ir checks of both levels, runs/final_pass.rst
+     - base 0.117% (1.40 mV), ECO revision 0.122% (1.46 mV), of the 3% per rail
+     - sign-off ir checks of both levels, runs/layout_82b62ba.rst
 
 The block's share is measured from its own TopMetal1 pins.
 The chip's own grid drop adds to it, so the chip grid must keep its part within what remains of the 3% per rail.
@@ -191,7 +189,7 @@ Their clock-to-output arcs came out earlier than a timing report of the same pat
 Open items
 ----------
 
-Neither revision is signed off, and the present RTL has no layout yet. The figures below are of the RTL of c31a817. signoff/pending lists every open item with its figure, and these matter at the top:
+Both levels give SIGNOFF PASS and the own checks pass on the present layout, and signoff/pending holds no row; what remains is the ``make signoff`` run from a clean checkout. These figures matter at the top:
 
 .. list-table::
    :header-rows: 1
@@ -199,12 +197,12 @@ Neither revision is signed off, and the present RTL has no layout yet. The figur
    * - item
      - figure
    * - setup, base at 7.58 ns
-     - met: +0.035 ns at the slow corner (sign-off)
+     - met: +0.034 ns at the slow corner (sign-off)
    * - setup, ECO revision at 7.27 ns
-     - met: +0.031 ns at the slow corner after three ECO rounds (sign-off, runs/eco_estimate.rst)
+     - met: +0.044 ns at the slow corner after three ECO rounds (sign-off)
    * - hold
-     - met at every corner in both revisions (+0.035 ns base, +0.050 ns ECO revision, fast corner)
+     - met at every corner in both revisions (+0.040 ns base, +0.050 ns ECO revision, fast corner)
    * - slew and capacitance
-     - within every limit in both revisions; the worst SRAM output at 62.87 fF of its 64 fF
+     - within every limit in both revisions; the worst SRAM output at 62.01 fF of its 64 fF
    * - clock insertion and skew
-     - ``core_clk`` 2.989 ns in both revisions against 2.7 ns; skew 0.682 ns (0.684 ns in the ECO revision) against 0.6 ns; ``axil_clk`` within both limits
+     - within both limits in both revisions: ``core_clk`` at most 2.656 ns against 2.7 ns, skew 0.428 ns against 0.6 ns. The margin of 44 ps comes from this placement, not from a change to the tree's flow, which missed by 0.29 ns on the previous layout (README, Open items)

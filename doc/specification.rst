@@ -23,7 +23,7 @@ Data formats
   Its four words go to four different banks, (4m + j + p) mod 8 for j = 0 to 3, and within a time pair consecutive beats alternate between the two groups of four banks.
 * A list entry is 16 bits: station A in [4:0], station B in [9:5], flags in [15:10].
 * A visibility word is real sum [23:0], imaginary sum [47:24], list index [55:48], fill sequence number [63:56].
-* Each product component fits 17 bits, the sum of a sample's two components 18 bits, and 64 samples 24 bits, so the 24-bit accumulators cannot overflow (|V| is at most 64 x 2 x 128 x 128 = 2^21 in each part).
+* Each product component fits 17 bits, the sum of a sample's two components 18 bits, and 64 samples 24 bits, so the 24-bit accumulators cannot overflow (``|V|`` is at most 64 x 2 x 128 x 128 = 2^21 in each part).
 
 Units
 -----
@@ -273,6 +273,7 @@ Skew is the spread left by the balance, one delay cell of 0.12 to 0.18 ns, plus 
 The branches that the route moves most are the long nets of the trunk tree's last level, one ``sg13g2_buf_16`` with six to eight loads over 600 to 1,500 um.
 Balancing again on the global routes' parasitics, which track the extraction with a correlation of 0.85, brought one routed trial to 2.227 to 2.738 ns (skew 0.511 ns), but the balance does not converge while those nets' routes change from one global route to the next (runs/tree_on_global_routes.rst); the tree's structure has to shorten them first.
 The tree is judged by ``scripts/check_clock_tree.tcl`` on the extracted slow-corner SPEF over every register and SRAM clock pin.
+On the layout of the RTL of 82b62ba the same tree flow gave 2.229 to 2.656 ns and 0.428 ns of skew, within both limits (runs/layout_82b62ba.rst), so the result follows the placement and its 44 ps of margin is not a property of the flow.
 
 Closure
 -------
@@ -316,10 +317,10 @@ A final pass (flow/final_pass.tcl) follows the post-route stage and reads that s
 Every signal net with a pin within 2% of its slew or capacitance limit at any corner gets the same strong buffer or repeater; the pins are read from the full ``report_check_types`` listing, since its ``-violators`` form left out SRAM outputs that broke their capacitance limit (flow/electrical.tcl).
 An endpoint with less than 30 ps of setup slack gets its capture clock delayed: small buffers (sg13g2_buf_1) go one at a time between the clock pin of its register or clock gate and the clock net, while setup there gains, the paths that the cell (or the registers below a gate) launches keep 30 ps, hold into the cell and those registers keeps 50 ps at every corner, no sink comes after 2.65 ns and the clock-pin slew stays within 150 ps (flow/capture_skew.tcl).
 The slots' step clock gates are the case it is for: their clock pins sit high in the tree, 0.88 ns before the gated offer registers that launch their enables (review item T2).
-In the final database 9 cells carry 10 such buffers (runs/final_pass.rst).
+In the final database 5 cells carry 5 such buffers (runs/layout_82b62ba.rst).
 
 An ECO round keeps the tree's topology and sizes clock buffers instead (flow/clock_skew.tcl): a pad on the launch clock path of a failing endpoint becomes stronger and the last buffer before its capture weaker, where the worse of setup into and out of the registers below gains, hold into them keeps its margin, no sink arrives after 2.65 ns or before the tree's earliest sink, the slew at the clock pins stays within 150 ps at every corner, the slow one included, and neither of the buffer's nets spans more than 300 um, since a resized cell's nets are routed again.
 
 The base keeps no setup margin beyond these for the ECO.
-At 7.27 ns the final base misses by 0.266 ns at 148 endpoints in the flow's extraction (runs/final_pass.rst); With each sizing pass timed on the extraction and no pin swaps (flow/eco_round.tcl, runs/eco_estimate.rst), ECO round 1 recovers it to -0.069 ns at 6 endpoints in the flow's extraction, round 2 to -0.009 ns at the step clock gate of ``g_slot[3]``, and round 3 to +0.031 ns. The rounds of e045a5c, which counted the resizer's placement estimates of the nets they touched and swapped pins, had ended at -0.071 ns. The last endpoints are the clock gates of the slots' steps, whose capture clock the ECO may not delay, so the base leaves the ECO about 30 ps.
+At 7.27 ns the final base misses by 0.267 ns at 125 endpoints in the flow's extraction, and the three ECO rounds, each sizing pass timed on the extraction with no pin swaps (flow/eco_round.tcl), end at +0.014, +0.044 and +0.044 ns (runs/layout_82b62ba.rst). On the layout of c31a817 the same rounds went from -0.266 ns to -0.069, -0.009 and +0.031 ns (runs/eco_estimate.rst). The last endpoints are the class gates of the resolver's queue 1 and the clock gates of the slots' steps, whose capture clock the ECO may not delay.
 

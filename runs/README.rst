@@ -608,3 +608,43 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - 0 router violations; sign-off drc, routing, antenna, lvs, frozen and equiv pass; SIGNOFF FAIL only on the pending row xeng_eco:slack, then SIGNOFF PASS xeng_eco, 30 passed, with the row removed
      - 1.5366e+06 (sign-off cell_area_um2)
      - eco_estimate.rst
+   * - RTL of 82b62ba: fan-in check of the handshake, request and list flops, and the bench's reset runs
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_crossing.rst
+   * - .ci/run on a clean clone of b59cf76, at the lowest priority beside a detailed route
+     - synthesis to stitch with the test command's checks; 1,624 s (global placement 19.4 min)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_time.rst
+   * - layout of the RTL of 82b62ba, synthesis to the final pass (flow of e045a5c unchanged); final.odb
+     - GDS; base sign-off
+     - +0.034 (flow extraction; +0.033586 sign-off)
+     - -0.267, -12.642, 125 (flow extraction)
+     - 0
+     - +0.050 (fast; +0.03954 sign-off)
+     - 0
+     - 0 router violations; SIGNOFF PASS xeng, 29 passed
+     - 1.5368e+06 (sign-off cell_area_um2)
+     - layout_82b62ba.rst
+   * - ECO rounds 1 to 3 on that final.odb; eco.odb, with make -j2 signoff and its own checks
+     - three rounds rerouted and extracted; GDS; both sign-offs; own checks; views
+     - +0.044 (at 7.27; +0.043663 sign-off)
+     - rounds 1 to 3: +0.014, +0.044, +0.044 (flow extraction)
+     - 0
+     - +0.050 (fast; +0.049916 sign-off)
+     - 0
+     - SIGNOFF PASS xeng_eco, 30 passed; every own check passes on both revisions, the clock check included (core_clk 2.229 to 2.656 ns, skew 0.428 ns on the base)
+     - 1.5359e+06 (sign-off cell_area_um2)
+     - layout_82b62ba.rst

@@ -41,6 +41,9 @@ Stages
    * - final pass, GDS
      - 10:39
      - see below
+   * - base sign-off, ECO rounds 1 to 3, ECO sign-off, own checks
+     - 12:01
+     - ``make -j2 signoff SIGNOFF_ARGS=--record``, see below
 
 The worst paths at the global route were the class gates and entries of ``u_resolver.g_queue[1].g_class[2]`` (-0.800 ns at ``g_entry[2].u_gate``), the same structure that led run E's list (-0.683 ns there).
 
@@ -85,3 +88,72 @@ flow/final_pass.tcl on the post-route database, twelve threads:
 
 The capture-clock buffers went in front of the step gates of ``g_slot[2]``, ``[6]`` and ``[10]`` and the class gates of ``g_queue[1].g_class[2].g_entry[2]`` and ``[0]``.
 At 7.27 ns, where the ECO rounds start, the worst are the class gates and entries of ``g_queue[1].g_class[2]``, ``g_queue[1].write_count`` and the offer gate of ``g_generator[1]`` (-0.257 to -0.267 ns).
+
+Sign-off and ECO
+----------------
+
+``make -j2 signoff SIGNOFF_ARGS=--record`` from 10:39 to 12:01 UTC, on the databases above, with the working tree at bb0e639 apart from runs/signoff.csv, which the run itself writes.
+The base's sign-off ran beside ECO round 1; each stage kept its pinned thread count.
+
+.. code-block:: text
+
+   SIGNOFF PASS xeng: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   setup, func, slow      +0.033586 ns  u_resolver.written_valid[1] to u_resolver.g_queue[1].g_class[2].g_entry[1].u_gate.u_cell/GATE
+   hold, func, fast       +0.03954 ns   s_axis_tdata[11] to u_ingest.skid_data[11]
+   slew, capacitance      0 pins over; worst 0.9811 ns, worst g_bank[4] B_DOUT[28] 62.01 fF (at most 64)
+   clock-pin slew, typ    69.511 ps;  port skew core_clk 0.125 ns, axil_clk 0.017 ns
+   drc, routing, antenna  0 markers, 0 violations, 0 nets;  lvs: 496,279 instances compared, clean
+   power, workload, typ   104.0 mW (estimate);  IR drop VDD 0.117%, VSS 0.085%
+
+   eco_round1_before: slow setup  WNS  -0.267 ns  TNS  -12.642 ns    125 failing endpoints
+   clock sizing: 4 launch pads and 79 capture buffers on failing paths, 22 left on nets longer than 300 um, 53 resized
+   eco_round1: setup by sizing, pass 1: slow WNS -0.073 ns on the extraction
+   eco_round1: slow setup  WNS   0.014 ns  TNS    0.000 ns      0 failing endpoints
+   eco_round2: setup by sizing, pass 1: slow WNS 0.044 ns on the extraction
+   eco_round2: slow setup  WNS   0.044 ns  TNS    0.000 ns      0 failing endpoints
+   eco_round3: slow setup  WNS   0.044 ns  TNS    0.000 ns      0 failing endpoints   (nothing sized)
+   eco_round3: fast hold   WNS   0.050 ns  failing: none
+
+   SIGNOFF PASS xeng_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   setup, func, slow      +0.043663 ns  u_resolver.written_valid[0] to u_resolver.g_queue[1].g_class[2].g_entry[1].stored_q[12]/D
+   hold, func, fast       +0.049916 ns  s_axis_tdata[38] to u_ingest.skid_data[38]
+   power, workload, typ   108.1 mW (estimate);  IR drop VDD 0.122%, VSS 0.088%;  frozen items: 0 changes
+
+Own checks, all passed on both revisions: floorplan and scan chains (9,794 scan flops, chain 7 with 80 ``axil_clk`` flops), the four-state reset check, the scan shift through all eight chains on final.odb and on eco.odb with both bad cases failing, the equivalence of each ECO round, and the instance count:
+
+.. code-block:: text
+
+   changed in all, each instance once              123       2918      (18 added, 105 resized, 71 moved; 0.126%)
+   sequential instances added                        0          0
+   clock nets with another driver or loads           0          0
+   ECO COUNT PASS
+
+The clock insertion and skew check, on each level's sign-off slow SPEF:
+
+.. code-block:: text
+
+   base  core_clk: 9731 sinks (17 SRAM clock pins), insertion 2.229 to 2.656 ns, skew 0.428 ns
+         axil_clk: 80 sinks (0 SRAM clock pins), insertion 2.538 to 2.566 ns, skew 0.028 ns
+   ECO   core_clk: 9731 sinks (17 SRAM clock pins), insertion 2.231 to 2.656 ns, skew 0.425 ns
+         axil_clk: 80 sinks (0 SRAM clock pins), insertion 2.538 to 2.566 ns, skew 0.028 ns
+   CLOCK TREE PASS (both), and it still fails on its bad case, naming the late SRAM clock pin
+
+The tree's flow is the one whose routed tree missed at 2.306 to 2.989 ns (skew 0.682 ns) on the layout of c31a817.
+Its balance on the placement estimate ended at 2.472 to 2.692 ns here, the post-route trim took out no ``core_clk`` pad and one ``axil_clk`` root delay, and the routed tree came out earlier than the estimate instead of later.
+The longest clock nets of this tree still span 600 to 1,100 um (``clknet_4_10_0_core_clk_tap`` 1,097 um with 5 loads), so the 44 ps of margin follows this placement and its routes; no change of the tree is claimed from it.
+
+Views
+-----
+
+``make views`` from 11:40 UTC on final.odb and eco.odb: check_views passed on both revisions (326 signal pins, 2 supply pins, 3 Liberty models, 326 pin-order rows), the two pin orders are equal, and the check failed on a LEF without ``m_axis_tlast`` and on a missing Liberty file.
+
+Pictures
+--------
+
+``make pictures`` drew runs/layout_82b62ba_floorplan.png (the tree database: cell density, channel fences and the clock trunk), runs/layout_82b62ba_clock_tree.png (the clock nets as routed) and runs/layout_82b62ba_congestion.png (the global route, with no overflowed GCell).
+
+Not run
+-------
+
+- ``make signoff`` from a clean checkout. The stages ran in three make calls in the project's checkout, which held uncommitted bench and document edits during the flow's first hours; none of them is an input of a flow stage.
+- ``signoff run --release`` on either level.

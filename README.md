@@ -5,38 +5,38 @@ Each fill brings 64 complex samples from each of 32 stations on a 128-bit AXI4-S
 It is one flat level, `xeng`, with nine kit SRAMs: eight two-port 256x32 channel-buffer banks and one single-port 256x16 baseline list.
 Its planned size of about 33,000 standard cells was corrected by trial synthesis to 65,225 cells at 12 baselines in flight, since the pairing buffer, the 32 multipliers and the bank queues take most of them whatever N is (doc/specification.rst, Sizes; runs/synthesis_n12.rst).
 
-![placement with the channels and the clock trunk](runs/floorplan_closure.png)
+![placement with the channels and the clock trunk](runs/layout_82b62ba_floorplan.png)
 
-The placement of the closure runs (runs/closure.rst): SRAMs, cell density, the channel fences and the clock trunk.
+The placement of the present layout (runs/layout_82b62ba.rst): SRAMs, cell density, the channel fences and the clock trunk.
 
 Two revisions share the pins and the outline: the base at 132 MHz and a timing ECO of it at 137.5 MHz (flow/eco_round.tcl, signoff/xeng_eco.toml).
-
-The design is not signed off. Signed off means one `make signoff` from a clean checkout that gives SIGNOFF PASS at both levels with the project's own checks passing, and no such run has passed: the own clock check has failed on every database built so far, and the present RTL has no routed database yet.
-The RTL changed at 82b62ba for two faults in how a reset assertion reaches the AXI4-Lite front end and the list (runs/reset_crossing.rst), so every layout figure below comes from the RTL of c31a817 and no longer describes rtl/.
-On that RTL, each level's last sign-off verdict was SIGNOFF PASS: the base (29 passed) on the database of the final pass, built by `make` in the project's checkout, and the ECO revision (30 passed) on databases built in a separate build folder from copies of the base's and then copied into the project's build.
+The RTL changed at 82b62ba for two faults in how a reset assertion reaches the AXI4-Lite front end and the list (runs/reset_crossing.rst), and the block was laid out again from it.
+On that layout both levels gave SIGNOFF PASS (the base 29 passed, the ECO revision 30 passed) and every own check passed on both revisions, the clock insertion and skew check included, in `make -j2 signoff SIGNOFF_ARGS=--record` (runs/layout_82b62ba.rst).
+The databases were built by `make` from an empty build folder in the project's checkout, at commits whose flow inputs equal those of bb0e639, in three make calls (to the placement, to the base GDS, then `make -j2 signoff`).
+The design is not yet signed off: that takes one `make signoff` from a clean checkout with the same result, and that run has not been made on this RTL.
 
 ## Targets and results
 
-The layout figures are of the RTL of c31a817, not of the present RTL. The base's figures come from its recorded sign-off run on the database of the final pass (flow of e045a5c, runs/final_pass.rst), the ECO revision's from its recorded sign-off run after three ECO rounds of the present flow/eco_round.tcl on that base (runs/eco_estimate.rst). `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 7a9c6ea gave the same figures for the base and for the ECO revision of that time (runs/signoff_clean_7a9c6ea.rst). Both databases were built by the Makefile's stages from the same inputs as the release run's up to the post-route stage (runs/release_1_0.rst), with the final pass and the ECO rounds run on top. Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
+The figures come from the recorded sign-off runs of both levels and the own checks of `make -j2 signoff` on the layout of the RTL of 82b62ba (runs/layout_82b62ba.rst), unless the row says otherwise. Figures marked estimate rest on the flow's own extraction or on a typical-corner model.
 
 | target | specification | base, 132 MHz | ECO, 137.5 MHz | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS from one `make signoff` on a clean checkout | not signed off; RTL of c31a817: SIGNOFF PASS, 29 passed (checkout's own build) | not signed off; RTL of c31a817: SIGNOFF PASS, 30 passed (databases copied in) | runs/final_pass.rst, runs/eco_estimate.rst |
-| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS +0.035 ns (0 of 20,249 endpoints fail); hold met at every corner and in both modes (+0.035 ns fast) | after 3 rounds: setup WNS +0.031 ns, no endpoint fails; hold met (+0.050 ns fast) | runs/final_pass.rst, runs/eco_estimate.rst |
-| fill time, balanced list | at most 2,360 cycles | 2,207 cycles, bench `workload` at N = 12 (RTL of 82b62ba; 2,269 on the RTL of c31a817) | same RTL | runs/reset_crossing.rst |
-| standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,225 logic cells; 97,017 signal nets routed | 120 instances changed in three rounds | runs/synthesis_n12.rst, sign-off |
+| sign-off verdict | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF PASS, 29 passed, and own checks pass, in the project's checkout; no clean-checkout run yet | SIGNOFF PASS, 30 passed, and own checks pass, in the project's checkout; no clean-checkout run yet | runs/layout_82b62ba.rst |
+| core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS +0.034 ns, no endpoint fails; hold met at every corner and in both modes (+0.040 ns fast) | after 3 rounds: setup WNS +0.044 ns, no endpoint fails; hold met (+0.050 ns fast) | runs/layout_82b62ba.rst |
+| fill time, balanced list | at most 2,360 cycles | 2,207 cycles, bench `workload` at N = 12 (RTL; 2,269 on the RTL of c31a817) | same RTL | runs/reset_crossing.rst |
+| standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,564 logic cells; 97,255 signal nets routed | 123 instances changed in three rounds | runs/synthesis_n12.rst, sign-off size check |
 | die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2 | frozen | flow/floorplan.tcl |
-| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.306 to 2.989 ns, axil_clk 2.533 to 2.562 ns (own check, sign-off SPEF) | core_clk 2.305 to 2.989 ns, axil_clk 2.533 to 2.562 ns (own check) | own check, runs/final_pass.rst |
-| clock skew | at most 0.6 ns | 0.682 ns core_clk, 0.030 ns axil_clk (own check) | 0.684 ns core_clk, 0.030 ns axil_clk (own check) | own check |
-| slew, capacitance | 1 ns, Liberty limits | 0 pins over; worst slew 0.978 ns, worst capacitance 62.87 fF of 64 fF (SRAM output) | 0 pins over; worst slew 0.978 ns, worst capacitance 62.38 fF (sign-off after the present rounds) | runs/final_pass.rst |
-| clock-pin slew | at most 150 ps, typical corner | 56.7 ps | 59.2 ps | sign-off clocks check |
-| routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean, 0 antennas | the same; frozen items and equivalence pass | runs/final_pass.rst |
-| scan shift | all eight chains | pass (9,786 scan flops) | pass (9,786 scan flops) | own check |
-| line and branch coverage | 90% | 100% of lines, 99.3% of branches (82b62ba) | same RTL | sign-off coverage check |
-| mutants | 26 of 30 | 27 of 30 (18 of 20 in control logic) (RTL of 82b62ba, bench of the commit after it) | same RTL | sign-off mutants check, runs/reset_crossing.rst |
-| power on the workload | | 107.8 mW (typical corner, estimate) | 112.0 mW (typical corner, estimate; 111.98 after the present rounds) | sign-off power check |
-| static IR drop | 3% per rail | 0.102% (1.22 mV) | 0.106% (1.27 mV) | sign-off ir check |
-| ECO changes | at most 3% of instances, no flop added, each round equivalent | | three rounds: 132 of 97,014 instances (0.136%; 11 added, 121 resized, 83 moved), no flop added, each round equivalent (make eco-equiv) | own checks |
+| clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.229 to 2.656 ns, axil_clk 2.538 to 2.566 ns (own check, sign-off SPEF) | core_clk 2.231 to 2.656 ns, axil_clk 2.538 to 2.566 ns (own check) | own check |
+| clock skew | at most 0.6 ns | 0.428 ns core_clk, 0.028 ns axil_clk (own check) | 0.425 ns core_clk, 0.028 ns axil_clk (own check) | own check |
+| slew, capacitance | 1 ns, Liberty limits | 0 pins over; worst slew 0.981 ns, worst capacitance 62.01 fF of 64 fF (SRAM output) | 0 pins over; worst slew 0.979 ns, worst capacitance 62.01 fF | sign-off electrical check |
+| clock-pin slew | at most 150 ps, typical corner | 69.5 ps | 69.5 ps | sign-off clocks check |
+| routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers, LVS clean (496,279 instances), 0 antennas | the same (496,575 instances); frozen items and equivalence pass | sign-off |
+| scan shift | all eight chains | pass (9,794 scan flops) | pass (9,794 scan flops) | own check |
+| line and branch coverage | 90% | 100% of lines, 99.3% of branches | same RTL | sign-off coverage check |
+| mutants | 26 of 30 | 27 of 30 (18 of 20 in control logic) | same RTL | sign-off mutants check, runs/reset_crossing.rst |
+| power on the workload | | 104.0 mW (typical corner, estimate) | 108.1 mW (typical corner, estimate) | sign-off power check |
+| static IR drop | 3% per rail | 0.117% (1.40 mV) | 0.122% (1.46 mV) | sign-off ir check |
+| ECO changes | at most 3% of instances, no flop added, each round equivalent | | three rounds: 123 of 97,278 instances (0.126%; 18 added, 105 resized, 71 moved), no flop added, each round equivalent (make eco-equiv) | own checks |
 
 ## Release 1.0
 
@@ -100,16 +100,15 @@ The ECO level's limits file is generated from the locked limits with the 137.5 M
 
 ## Open items
 
-Neither revision is signed off. The present RTL has no layout yet, and on the RTL of c31a817 the own clock check failed on both revisions; `signoff/pending` holds that one item with its figure and cause. The list below gives the open items and the findings that bear on them.
+On the layout of the RTL of 82b62ba both levels gave SIGNOFF PASS and every own check passed, and `signoff/pending` holds no row. What keeps the design from being signed off, and the findings that bear on it:
 
-- The ECO revision's three rounds, with each sizing pass timed on the extraction and no pin swaps, end at setup +0.031 ns in the sign-off (+0.031 ns in the flow's extraction; rounds 1 and 2 at -0.069 and -0.009 ns). The rounds of e045a5c had counted the resizer's placement estimates of the nets they touched as gain and ended at -0.071 ns (runs/eco_estimate.rst). Its whole sign-off run after the row of that miss was removed from signoff/pending ends SIGNOFF PASS, 30 passed.
-- `make signoff` from a clean checkout of 7a9c6ea (the stage databases copied in, none rebuilt), before the present ECO rounds, ends with exit status 2: the base is SIGNOFF PASS (28 passed; lock, not applicable in the clone's location, passed on its own), the ECO revision of that time is OPEN on slack, and every own check passes but the clock check, on both revisions (runs/signoff_clean_7a9c6ea.rst).
-- Clock insertion misses by 0.29 ns and skew by 0.08 ns on core_clk; axil_clk now meets both. The tree is balanced on the placement estimate, which differs from the extraction by -0.28 to +0.32 ns sink by sink (correlation 0.33), so the balance pads stand in front of branches that the routes make late (runs/tree_on_global_routes.rst). Balancing again on the global routes' parasitics (correlation 0.85) gave one routed trial 2.227 to 2.738 ns with 0.511 ns of skew, and 2.228 to 2.857 ns with 0.629 ns after its post-route repair, but the balance does not converge while the long nets of the trunk tree's last level (one `sg13g2_buf_16`, six to eight loads over 600 to 1,500 um) route differently each time; no trial is taken into the flow. The next fix is a tree structure with short nets, in flow/cts.tcl. Taking pads out after routing let the router take a merged clock net round the dense corner beside bank 4 (runs/post_route_fourth_pass.rst, run D).
-- The routed base's corner beside bank 4 (x 1500 to 1700 um, y 700 to 800 um) is the densest place of the block and the cause of the stalled reroutes and of that detour; placement there is the base's next fix.
-- `make signoff` from a clean checkout of 3a82cc7 ran to its end and failed, on the own clock check of both revisions; both sign-off verdicts are OPEN and both `--release` verdicts FAIL (runs/release_1_0.rst).
+- No `make signoff` from a clean checkout has been run on this RTL. The databases of the present figures were built in the project's checkout from an empty build folder and match what make would build from bb0e639, since the stamps hash each stage's inputs, but that is not the clean-checkout run that the specification asks for.
+- The clock tree meets its limits on this layout with 44 ps of insertion margin (core_clk 2.229 to 2.656 ns, skew 0.428 ns), and the tree's flow is the one that missed by 0.29 ns on the layout of c31a817 (2.306 to 2.989 ns, skew 0.682 ns). Nothing in the flow changed, so the pass comes from the new placement, and the long nets of the trunk tree's last level (600 to 1,100 um here) still move a branch by 0.1 to 0.2 ns from one route to the next (runs/tree_on_global_routes.rst). A tree with short nets in flow/cts.tcl is the fix that would make the margin hold, and it has not been tried.
+- The ECO revision ends at setup +0.044 ns at 7.27 ns after rounds at +0.014, +0.044 and +0.044 ns (flow extraction), from -0.267 ns at 125 endpoints on the final base.
+- Each ECO round and the post-route stage reroute the 3,079 to 3,092 nets on SRAM pins and ports (the workaround for DRT-1010); whether that moves timing on the nets that a round did not change has not been checked.
+- The capture-clock delay of the final pass is timed on the extraction with the new buffers' nets unwired, and no check bounds the gap between that and the routed result (runs/final_pass.rst, for the layout of c31a817).
 - The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
 - Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
 - `make test` took about 30 minutes on the machine of the earlier runs (`.ci/run` on clean clones: 1,788 s at b5e7efb, 1,753 s at 4ef224e), against the aim of about 20, with global placement at 24 to 26 minutes and the repair inside its first timing-driven iteration at about 15 (15,882 buffers in 2,594 nets). On the present machine `.ci/run` on b59cf76 took 1,624 s at the lowest priority beside a twelve-thread detailed route, with global placement at 19.4 minutes (13.1 minutes in the project's checkout); a quiet run has not been made, so the item stays open (runs/ci_time.rst). The checks after global placement run side by side, 2 minutes instead of 5.4.
 - In the post-route, final-pass and ECO stages the antenna loop runs the detailed router twice more after the check has found nothing, about 10 minutes a pass at twelve threads (1,681 s of antenna steps in the final pass, most of it on those two passes); flow/routed.tcl is an input of the route stage, so it is left as it is.
 - flow/electrical.tcl finds a net's driver and loads as `buffer_extracted_violators` in flow/routed.tcl does, flow/repeaters.tcl reads the slew report in the same way as that procedure, and flow/final_pass.tcl ends with the same legalize-and-route sequence as the second pass of flow/post_route.tcl (the duplicates check lists these pairs); flow/routed.tcl and flow/post_route.tcl are inputs of the route and post-route stages, so the shared lines are not moved into them. scripts/eco_size_probe.tcl opens with the same seven lines as flow/eco_round.tcl, which is an input of every ECO round, so they are not moved into a shared file either. In the bench, `wait_read_handshake` repeats the accept loop of `wait_write_handshake` for the read channel.
-- The capture-clock delay of the final pass is timed on the extraction with the new buffers' nets unwired. Routed and read with sign-off's SPEF, the delays came out longer: setup at the step gates of `g_slot[7]`, `[3]` and `[11]` 28 to 45 ps better than the stage predicted, and hold into their registers at the fast corner 4 to 22 ps worse (+0.068 ns at the least, against the stage's margin of 50 ps); no check bounds that gap (runs/final_pass.rst).
