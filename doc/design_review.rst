@@ -87,7 +87,7 @@ Bench runs are named by their ``+test=`` argument (doc/testbench.rst).
      - The plan's SRAM input hold budget is below the kit's tables, so one delay cell per input misses by 0.15 to 0.3 ns.
      - About two delay cells on each live SRAM input, placed in the channels and counted in the cell estimate.
      - hold at the slow and fast corners in the routed sign-off run; channel utilization in the floorplan check
-     - in part: the base's sign-off passes hold at every corner and in both modes (e045a5c, runs/final_pass.rst: +0.035 ns fast, +0.095 ns typical, +0.129 ns slow, the slow and typical worst at SRAM inputs: ingest's write data to bank 0's A_DIN[28], the list's address to its A_ADDR[3]). The floorplan check does not yet measure the channels' utilization; the channels are now 150 um tall (runs/channels.rst).
+     - in part: the base's sign-off passes hold at every corner and in both modes (layout of 82b62ba, runs/layout_82b62ba.rst: +0.040 ns fast, +0.088 ns typical, +0.159 ns slow, the slow and typical worst at the list's write data to its A_DIN[10]). The floorplan check does not yet measure the channels' utilization; the channels are now 150 um tall (runs/channels.rst).
    * - R13
      - medium
      - The SRAM supply pins are Metal4 stripes across the whole macro, so straps over one end leave the periphery unfed.
@@ -147,13 +147,13 @@ Figures in the failing cases are that reader's, on the tree built by flow/cts.tc
      - The insertion budget adds up to exactly 2.7 ns and the gated branch takes 0.77 ns against its 0.60. The latest sink, a dump output register behind its gate, is at 2.769 ns with the platform's clock wire estimate, and at 2.951 ns with 11% more wire resistance.
      - Budget each branch kind from measured stages with margin for extraction; take a stage out of the gated branches.
      - ``make check-clock-tree`` on the extracted slow SPEF of the routed database; runs/tree_on_global_routes.rst (estimate against extraction, balance on global routes)
-     - open
+     - in part: the check passes on the layout of 82b62ba (core_clk 2.229 to 2.656 ns, skew 0.428 ns, runs/layout_82b62ba.rst) with the tree flow that missed at 2.989 ns on the layout of c31a817; the budget and the gated branches are unchanged, so the margin of 44 ps follows the placement
    * - T2
      - high
      - The gates' clock pins arrive 0.6 to 0.8 ns before their registers, so every enable path loses that much. 45 of the 234 clock-gating checks have less than 0.31 ns of slack and would fail at 7.27 ns, which the ECO cannot mend by the tree.
      - Put the gates at leaf level with no tree below them, or compute the enables a cycle early.
      - gating setup in the sign-off at 7.58 ns and in the 7.27 ns report of each closure run
-     - in part: the final pass delays the capture clock of the step gates that miss (flow/capture_skew.tcl), and the base's sign-off passes every clock-gating check at 7.58 ns (e045a5c, runs/final_pass.rst); at 7.27 ns the ECO revision still misses at step and class gates, since the ECO may not change the tree
+     - in part: the final pass delays the capture clock of the step gates that miss (flow/capture_skew.tcl), and both sign-offs pass every clock-gating check, the base at 7.58 ns and the ECO revision at 7.27 ns after its clock-buffer sizing (layout of 82b62ba, runs/layout_82b62ba.rst); the gates' position in the tree is unchanged
    * - T3
      - medium
      - ``axil_clk`` is balanced by mean at the slow corner only. At the fast corner the axil crossing registers come 0.23 to 0.33 ns before the core ones, and the axil insertion is 2.780 ns.
@@ -207,7 +207,7 @@ Figures in the failing cases are that reader's, on the tree built by flow/cts.tc
      - 126 floating dummy loads of the builder took fanout slots, so all bank clock pins went onto leaf nets; 42 clock cell inputs exceed 150 ps at the typical corner; the 150 ps clock-pin slew limit is not stated in the specification.
      - Build with ``-dont_use_dummy_load`` and state the limit.
      - sign-off electrical and clocks checks on the extracted database
-     - in part: the tree is built without dummy loads, the specification states the 150 ps limit, and the base's sign-off passes electrical and clocks (e045a5c, runs/final_pass.rst: slew at the 9,786 register clock pins at most 56.7 ps at the typical corner; every fanout at most 8). The inputs of the clock cells themselves are not measured against 150 ps by any check.
+     - in part: the tree is built without dummy loads, the specification states the 150 ps limit, and the base's sign-off passes electrical and clocks (layout of 82b62ba, runs/layout_82b62ba.rst: slew at the 9,794 register clock pins at most 69.5 ps at the typical corner; every fanout at most 8). The inputs of the clock cells themselves are not measured against 150 ps by any check.
    * - T12
      - low
      - Both modes hold ``scan_en`` constant, so its transitions are never timed by the sign-off, although a flow comment says the shift mode times them.

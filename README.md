@@ -23,7 +23,7 @@ The figures come from the recorded sign-off runs of both levels and the own chec
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS from one `make signoff` on a clean checkout | SIGNOFF PASS, 29 passed, and own checks pass, in the project's checkout; no clean-checkout run yet | SIGNOFF PASS, 30 passed, and own checks pass, in the project's checkout; no clean-checkout run yet | runs/layout_82b62ba.rst |
 | core clock | 7.58 ns, 7.27 ns after the ECO | setup WNS +0.034 ns, no endpoint fails; hold met at every corner and in both modes (+0.040 ns fast) | after 3 rounds: setup WNS +0.044 ns, no endpoint fails; hold met (+0.050 ns fast) | runs/layout_82b62ba.rst |
-| fill time, balanced list | at most 2,360 cycles | 2,207 cycles, bench `workload` at N = 12 (RTL; 2,269 on the RTL of c31a817) | same RTL | runs/reset_crossing.rst |
+| fill time, balanced list | at most 2,360 cycles for a list that draws equally on every bank, with at most one baseline in eight on a single bank, counted over the whole list and in any positions | 2,207 cycles, bench `workload` at N = 12 (RTL; 2,269 on the RTL of c31a817) | same RTL | runs/reset_crossing.rst |
 | standard cells | 65,225, corrected from about 33,000 by trial synthesis (size check 66,000) | 65,564 logic cells; 97,255 signal nets routed | 123 instances changed in three rounds | runs/synthesis_n12.rst, sign-off size check |
 | die outline | locked goal 3,905,000 to 3,906,000 um2, 1.4:1 | 2332.32 x 1674.54 um, 3,905,563 um2 | frozen | flow/floorplan.tcl |
 | clock insertion delay | at most 2.7 ns, slow corner, every sink | core_clk 2.229 to 2.656 ns, axil_clk 2.538 to 2.566 ns (own check, sign-off SPEF) | core_clk 2.231 to 2.656 ns, axil_clk 2.538 to 2.566 ns (own check) | own check |
