@@ -648,3 +648,13 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      - SIGNOFF PASS xeng_eco, 30 passed; every own check passes on both revisions, the clock check included (core_clk 2.229 to 2.656 ns, skew 0.428 ns on the base)
      - 1.5359e+06 (sign-off cell_area_um2)
      - layout_82b62ba.rst
+   * - .ci/run on a clean clone of f56d441, nothing else running
+     - synthesis to stitch with the test command's checks; 852 s (global placement 10.8 min)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci_time.rst

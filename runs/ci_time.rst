@@ -60,5 +60,7 @@ On b59cf76
 It ran at ``nice -n 19`` beside the flow's detailed route at twelve threads, so this too is not a quiet machine's figure.
 Synthesis ended at 08:45:09, global placement ran from 08:45:45 to 09:05:11 (19.4 minutes) and the early sign-off ended at 09:07:19.
 The same global placement stage, in the flow of the project's checkout beside the mutants check for part of its time, took 13.1 minutes (07:59:03 to 08:12:06); the machine is not the one of the runs above.
-A run of ``.ci/run`` on a quiet machine has not been made on this RTL.
+``.ci/run`` on a clean clone of f56d441, the same way, from 12:05 to 12:19 UTC on 2026-12-26 with nothing else running: ``ci: make test passed``, 852 s.
+Synthesis ended at 12:07:15, global placement ran from 12:07:34 to 12:18:21 (10.8 minutes), the bench and mutants ended at 12:09:07 beside it, and the early sign-off at 12:19:12.
+The test command is within the aim of about 20 minutes on this machine. The RTL, the flow and the test command are those of b59cf76, so the gain against the runs above comes from the machine.
 

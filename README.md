@@ -83,7 +83,7 @@ make test
 ```
 
 runs the model's tests, the structural checks of the handshake and list clears and of their fan-in (on the RTL and on three bad copies that they must reject), the four-state reset check, `signoff run signoff/xeng.toml --only lock,design,bench,coverage,mutants`, the flow from synthesis through global placement and scan stitching with the floorplan and scan-chain check, `signoff run --early` on the placed database and the scan shift simulation of the stitched chains.
-CI runs the same command through `.ci/run`.
+CI runs the same command through `.ci/run`, which took 852 s on a clean clone of f56d441 with nothing else running (runs/ci_time.rst).
 
 `make place` continues through detailed placement with timing reports, `make route` through the clock tree, routing and antenna repair, `make post_route` through the repair on the routed database, `make final_pass` through the last electrical and capture-clock repair after it (flow/final_pass.tcl) and `make gds` to the GDS.
 Each flow stage runs on the thread count pinned in the Makefile (eight; six for the global-route stages; twelve for detailed routing, antenna repair, the post-route repair and the final pass; eight for the ECO rounds), so that a rebuild repeats the recorded database.
@@ -109,6 +109,5 @@ On the layout of the RTL of 82b62ba both levels gave SIGNOFF PASS and every own 
 - The capture-clock delay of the final pass is timed on the extraction with the new buffers' nets unwired, and no check bounds the gap between that and the routed result (runs/final_pass.rst, for the layout of c31a817).
 - The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
 - Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
-- `make test` took about 30 minutes on the machine of the earlier runs (`.ci/run` on clean clones: 1,788 s at b5e7efb, 1,753 s at 4ef224e), against the aim of about 20, with global placement at 24 to 26 minutes and the repair inside its first timing-driven iteration at about 15 (15,882 buffers in 2,594 nets). On the present machine `.ci/run` on b59cf76 took 1,624 s at the lowest priority beside a twelve-thread detailed route, with global placement at 19.4 minutes (13.1 minutes in the project's checkout); a quiet run has not been made, so the item stays open (runs/ci_time.rst). The checks after global placement run side by side, 2 minutes instead of 5.4.
 - In the post-route, final-pass and ECO stages the antenna loop runs the detailed router twice more after the check has found nothing, about 10 minutes a pass at twelve threads (1,681 s of antenna steps in the final pass, most of it on those two passes); flow/routed.tcl is an input of the route stage, so it is left as it is.
 - flow/electrical.tcl finds a net's driver and loads as `buffer_extracted_violators` in flow/routed.tcl does, flow/repeaters.tcl reads the slew report in the same way as that procedure, and flow/final_pass.tcl ends with the same legalize-and-route sequence as the second pass of flow/post_route.tcl (the duplicates check lists these pairs); flow/routed.tcl and flow/post_route.tcl are inputs of the route and post-route stages, so the shared lines are not moved into them. scripts/eco_size_probe.tcl opens with the same seven lines as flow/eco_round.tcl, which is an input of every ECO round, so they are not moved into a shared file either. In the bench, `wait_read_handshake` repeats the accept loop of `wait_write_handshake` for the read channel.
