@@ -152,8 +152,19 @@ Pictures
 
 ``make pictures`` drew runs/layout_82b62ba_floorplan.png (the tree database: cell density, channel fences and the clock trunk), runs/layout_82b62ba_clock_tree.png (the clock nets as routed) and runs/layout_82b62ba_congestion.png (the global route, with no overflowed GCell).
 
+Release bars
+------------
+
+``signoff run signoff/xeng.toml --release -j 7`` and ``signoff run signoff/xeng_eco.toml --release -j 7``, side by side from 12:22 to about 12:40 UTC on the same databases, each into a folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS xeng: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS xeng_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check compared each level's figures with runs/signoff.csv as renewed by the run above (16 of 16 items passed on each).
+
 Not run
 -------
 
 - ``make signoff`` from a clean checkout. The stages ran in three make calls in the project's checkout, which held uncommitted bench and document edits during the flow's first hours; none of them is an input of a flow stage.
-- ``signoff run --release`` on either level.

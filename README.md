@@ -11,7 +11,7 @@ The placement of the present layout (runs/layout_82b62ba.rst): SRAMs, cell densi
 
 Two revisions share the pins and the outline: the base at 132 MHz and a timing ECO of it at 137.5 MHz (flow/eco_round.tcl, signoff/xeng_eco.toml).
 The RTL changed at 82b62ba for two faults in how a reset assertion reaches the AXI4-Lite front end and the list (runs/reset_crossing.rst), and the block was laid out again from it.
-On that layout both levels gave SIGNOFF PASS (the base 29 passed, the ECO revision 30 passed) and every own check passed on both revisions, the clock insertion and skew check included, in `make -j2 signoff SIGNOFF_ARGS=--record` (runs/layout_82b62ba.rst).
+On that layout both levels gave SIGNOFF PASS (the base 29 passed, the ECO revision 30 passed) and every own check passed on both revisions, the clock insertion and skew check included, in `make -j2 signoff SIGNOFF_ARGS=--record`, and `signoff run --release` gave SIGNOFF PASS on both levels too (runs/layout_82b62ba.rst).
 The databases were built by `make` from an empty build folder in the project's checkout, at commits whose flow inputs equal those of bb0e639, in three make calls (to the placement, to the base GDS, then `make -j2 signoff`).
 The design is not yet signed off: that takes one `make signoff` from a clean checkout with the same result, and that run has not been made on this RTL.
 
