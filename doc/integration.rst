@@ -6,7 +6,7 @@ Each block is one flat level, ``xeng``, 2332.32 x 1674.54 um, with nine kit SRAM
 Two revisions are delivered from the same pins and outline: the base at 132 MHz, for the prototype boards, and the ECO revision at 137.5 MHz.
 ``make views`` builds the hand-off views of both from their routed databases (see Views below).
 The RTL changed at 82b62ba (reset assertion and the AXI4-Lite crossing, runs/reset_crossing.rst), and the block was laid out again from it.
-On that layout both levels give SIGNOFF PASS and every own check passes on both revisions (runs/layout_82b62ba.rst), in a run in the project's checkout; the design counts as signed off only once one ``make signoff`` from a clean checkout gives the same, and that run has not been made.
+On that layout both levels give SIGNOFF PASS, also with the release bars, and every own check passes on both revisions (runs/layout_82b62ba.rst), in runs in the project's checkout; the design counts as signed off only once one ``make signoff`` from a clean checkout gives the same, and that run has not been made.
 Every figure in these notes is of that layout, and ``make views`` built the views below from its two final databases (runs/layout_82b62ba.rst, Views).
 
 Clocks

@@ -658,3 +658,13 @@ Timing before the clock tree uses ideal clocks and placement parasitics, so it i
      -
      -
      - ci_time.rst
+   * - signoff run --release on both levels of the layout of 82b62ba
+     - both levels' release bars
+     - +0.033586 (base); +0.043663 at 7.27 (ECO)
+     -
+     - 0
+     - +0.03954; +0.049916 (fast)
+     - 0
+     - SIGNOFF PASS xeng, 30 passed; SIGNOFF PASS xeng_eco, 31 passed
+     -
+     - layout_82b62ba.rst
