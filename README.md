@@ -107,6 +107,7 @@ On the layout of the RTL of 82b62ba both levels gave SIGNOFF PASS and every own 
 - The ECO revision ends at setup +0.044 ns at 7.27 ns after rounds at +0.014, +0.044 and +0.044 ns (flow extraction), from -0.267 ns at 125 endpoints on the final base.
 - Each ECO round and the post-route stage reroute the 3,079 to 3,092 nets on SRAM pins and ports (the workaround for DRT-1010); whether that moves timing on the nets that a round did not change has not been checked.
 - The capture-clock delay of the final pass is timed on the extraction with the new buffers' nets unwired, and no check bounds the gap between that and the routed result (runs/final_pass.rst, for the layout of c31a817).
+- The comment above the registers in rtl/xeng_regs.sv calls the STATUS.DROPPING copy cleared at clock edges; that flop samples ingest's `dropping` every cycle and has no clear. It stays until the next RTL change, since any edit of rtl/ rebuilds the layout.
 - The channels are 150 um tall rather than the plan's 80 um (runs/channels.rst). The kit's extra DRC rules are left out of the sign-off's decks, as a release run leaves them out above 10,000 cells.
 - Both sign-off modes hold `scan_en` constant, so its own transitions are not timed (doc/design_review.rst, T12).
 - In the post-route, final-pass and ECO stages the antenna loop runs the detailed router twice more after the check has found nothing, about 10 minutes a pass at twelve threads (1,681 s of antenna steps in the final pass, most of it on those two passes); flow/routed.tcl is an input of the route stage, so it is left as it is.
